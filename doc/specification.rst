@@ -492,7 +492,7 @@ The least significant color bit is the lowest index.
 ================
 
 A packet with a passing signal field is classified by its color c, its RSSI
-and the color table word of c (Table 7 of the interface specification). The
+and the color table word of c (Table 6 of the interface specification). The
 class is decided in this order:
 
 1. c equals OWN_COLOR: INTRA_BSS.
@@ -532,9 +532,22 @@ While the ring domain is in reset, the main side copies the synchronized
 ``req`` into its edge detector and its ``ack``, so no edge is seen when the
 reset ends. While the main domain is in reset, it does the same, and its
 ``ack_ok`` flag is 0, so a command acknowledged then is reported as not
-executed. The ring side copies the synchronized ``ack`` into ``req`` while the
-ring domain is in reset. The reset value of the command registers is a read
-of register 0, which has no side effect.
+executed. The main side keeps copying for one cycle after the synchronized
+ring reset ends, because the ring node's last update of ``req`` can arrive one
+cycle after that level. While the ring node sees the main domain in reset, it
+clears ``req`` and sends no request, so both toggles settle at 0 when both
+domains start from reset (copying in both directions would leave them unknown
+in a four-state simulation). The reset value of the command registers is a
+read of register 0, which has no side effect.
+
+A command whose acknowledge has not returned by cycle 14 of its frame is sent
+on with NACK, and the ring node refuses later frames until the acknowledge
+returns. This happens only with ``clk`` stopped, in which case the command is
+executed once the clock runs again although it was reported as not executed.
+
+A detector overrun (4.1) leaves the running sums of that subchannel inexact
+until the next main reset, because the skipped sample is never added. The
+overrun flag tells software to reset the block.
 
 11 Sizes and margins
 ====================

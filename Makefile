@@ -1,0 +1,52 @@
+# ==============================================================================
+# Makefile    Skagway-OPD build, checks and hand-off views
+# ==============================================================================
+
+SHELL   := /bin/bash
+CONFIG  := signoff/opd.toml
+PYTHON  ?= python3
+
+.PHONY: all ci ci-bench ci-flow ci-early ci-rules bench cases bound
+
+all: place
+
+include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# Model and test cases
+# ------------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+bound:
+	$(PYTHON) model/path_metric_bound.py
+
+# ------------------------------------------------------------------------------
+# Checks run on every landing
+# ------------------------------------------------------------------------------
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+ci-bench:
+	$(PYTHON) model/path_metric_bound.py
+	signoff run $(CONFIG) --only lock,design,bench
+
+ci-flow: ci-place
+
+ci-early: ci-place
+	signoff run $(CONFIG) --early build/opd/3_1_gplace.odb
+
+ci-rules: ci-place
+	$(PYTHON) scripts/check_floorplan.py build/opd/3_1_gplace.odb
+
+ci:
+	@passed=0; failed=0; \
+	for target in ci-bench ci-flow ci-early ci-rules; do \
+	    echo "CI: make $$target"; \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	    else echo "CI: make $$target failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

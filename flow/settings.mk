@@ -1,0 +1,120 @@
+# ==============================================================================
+# settings.mk    Flow settings for skagway_opd, by stage
+# ==============================================================================
+
+export DESIGN_NAME      = skagway_opd
+export DESIGN_LEVEL     = opd
+export BUILD_DIR        = build/opd
+export REPORTS_DIR      = build/opd/reports
+export LOGS_DIR         = build/opd/logs
+export OBJECTS_DIR      = build/opd/objects
+export NUM_THREADS      = 8
+
+# ------------------------------------------------------------------------------
+# Platform
+# ------------------------------------------------------------------------------
+
+FLOW_HOME              ?= /opt/orfs/flow
+export PLATFORM_DIR     = $(FLOW_HOME)/platforms/asap7
+export LIB_DIR          = $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SITE             = asap7sc7p5t
+
+# LVT is primary (flops, taps, ties, clock buffers), RVT second. SLVT is kept
+# out of the netlist so that its share stays far below the 25% standby limit.
+export VT_TAGS          = L R
+export VT_PRIMARY       = L
+
+export MACRO_NAMES      = fakeram_256x128 fakeregfile_64x64 fakeram7_64x28
+export MACRO_LEFS       = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export MACRO_LIBS       = $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+
+export SC_LEFS          = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+vt_name                 = $(if $(filter SL,$(1)),SLVT,$(1)VT)
+sc_libs                 = $(foreach vt,$(VT_TAGS), \
+                            $(LIB_DIR)/asap7sc7p5t_AO_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(call vt_name,$(vt))_$(1)_nldm_220122.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_OA_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_SEQ_$(call vt_name,$(vt))_$(1)_nldm_220123.lib)
+
+# The clock-gate and reset-synchronizer cells are instantiated as RVT
+seq_rvt                 = $(if $(filter R,$(VT_TAGS)),,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib)
+export LIBS_SS          = $(call sc_libs,SS) $(call seq_rvt,SS) $(MACRO_LIBS)
+export LIBS_FF          = $(call sc_libs,FF) $(call seq_rvt,FF) $(MACRO_LIBS)
+export SEQ_PRIMARY_LIB  = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+export SDC_FUNC         = constraints/opd_func.sdc
+export SDC_SHIFT        = constraints/opd_shift.sdc
+
+# Flops without a scan twin, the platform's weak and fractional cells, scan
+# flops and clock gates (both are placed on purpose, never by mapping)
+export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* \
+                          DFFLQN* DFFHQNx2* DFFHQNx3* DHL* DLL* DFFASRHQN*
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_PERIOD_PS  = 941
+export SYNTH_FLOP       = DFFHQNx1_ASAP7_75t_$(VT_PRIMARY)
+export SYNTH_KEEP_CELLS = ICGx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R
+export SYNTH_TIEHI      = TIEHIx1_ASAP7_75t_$(VT_PRIMARY) H
+export SYNTH_TIELO      = TIELOx1_ASAP7_75t_$(VT_PRIMARY) L
+export SYNTH_BUFFER     = BUFx2_ASAP7_75t_$(VT_PRIMARY) A Y
+export SYNTH_DRIVER     = BUFx2_ASAP7_75t_$(VT_PRIMARY)
+export SYNTH_LOAD_FF    = 3.898
+export SYNTH_ABC_SCRIPT = $(FLOW_HOME)/scripts/abc_speed.script
+export SYNTH_EXTRA_MAP  = $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Cells with their scan flops, taps and macros over the core
+export CORE_UTILIZATION = 53
+export ASPECT_RATIO     = 1.25
+
+# Sample buffers stand in a row at the north edge, each with a logic channel
+# on its west side. The estimate SRAM hangs under sample buffer 3.
+export MACRO_ORIENT     = R0
+export MACRO_HALO       = 1.0
+export CHANNEL_MIN      = 16.0
+export EAST_BAND        = 18.0
+export ROW_SEGMENT_MIN  = 14.0
+export SOUTH_PIN_CLEAR  = 12.0
+export SOUTH_MACRO_GAP  = 16.0
+
+# Pin layers and pitches (um)
+export PIN_LAYER_H      = M4
+export PIN_LAYER_V      = M5
+export PIN_PITCH_EDGE   = 0.192
+export PIN_PITCH_NORTH  = 0.288
+export PIN_PITCH_SOUTH  = 0.960
+export PIN_BAND_SOUTH   = 4.0
+export PIN_LENGTH       = 0.240
+
+export TAP_CELL         = TAPCELL_ASAP7_75t_$(VT_PRIMARY)
+export TAP_DISTANCE     = 25
+
+export SCAN_FLOP        = SDFHx1
+export SCAN_CHAINS      = 8
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+export PDN_TCL          = flow/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export PLACE_PAD             = 1
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Clock wires are estimated on M5 (19 ohm/um) instead of the platform's 51
+export CLOCK_WIRE_LAYER      = M5

@@ -1,0 +1,774 @@
+# ==============================================================================
+# gen_cases.py    Test-case generator for the testbench
+# ==============================================================================
+
+import argparse
+import collections
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import opd_model as model  # noqa: E402
+import packets  # noqa: E402
+from packets import (FORMAT_EHT, FORMAT_HE_MU, FORMAT_HE_SU,  # noqa: E402
+                     FORMAT_LEGACY, PacketSpec)
+
+# ==============================================================================
+# Configuration
+# ==============================================================================
+
+OWN_COLOR       = 12
+SEGMENT         = 0
+NON_SRG_LEVEL   = -60
+RSSI_OFFSET     = -100
+LEVELS          = ((RSSI_OFFSET & 0xFF) << 8) | (NON_SRG_LEVEL & 0xFF)
+
+# color: (OBSS-PD level, SRG, starting hit count)
+TABLE           = {21: (-50, 1, 0),
+                   35: (-80, 0, 0),
+                   44: (-70, 1, 0),
+                   50: (-45, 1, 0x7FFFE),
+                   58: (-62, 0, 0x00123)}
+SPARE_COLOR     = 58
+LATE_COLOR      = 27
+LATE_ENTRY      = (-40, 1, 0)
+UNKNOWN_COLORS  = (7, 29, 61)
+OBSS_COLORS     = (21, 35, 44, 50)
+
+CYCLES_PER_US   = 1062.5
+SAMPLES_PER_US  = 20
+NOISE_FLOOR     = 400
+NOMINAL_RMS     = 4096
+
+# Packets start at least this far apart, so the detector has left its hold-off
+# (n_ref + 320 + HOLD_OFF) and counted a full run before the next short training.
+PACKET_PITCH    = 1000
+PACKET_GAP      = 40
+
+# A ring group takes a few microseconds. Nothing that reads the configuration
+# (a detection or a classification) is placed this close after its event.
+RING_QUIET      = 16000
+
+# Every verdict is out within 800 cycles of its deciding symbol, so a reset
+# this far from any deciding symbol cannot cut a verdict in half.
+RESET_CLEARANCE = 1200
+
+
+def table_word(level, srg, hits):
+    return (level & 0xFF) | (srg << 8) | (hits << 9)
+
+
+def config_group(table=TABLE):
+    group = [(model.CMD_REG_WRITE, model.REG_OWN, OWN_COLOR | (SEGMENT << 8) | (1 << 16)),
+             (model.CMD_REG_WRITE, model.REG_LEVELS, LEVELS)]
+    for color, entry in sorted(table.items()):
+        group.append((model.CMD_TABLE_WRITE, color, table_word(*entry)))
+    return group
+
+
+# ==============================================================================
+# Case construction
+# ==============================================================================
+
+
+class TxPacket:
+    def __init__(self, subchannel, start, spec, amplitude, cfo):
+        self.subchannel = subchannel
+        self.start = start
+        self.n0 = start + packets.PREAMBLE
+        self.spec = spec
+        self.amplitude = amplitude
+        self.cfo = cfo
+        self.verdict = None
+
+
+class Case:
+    def __init__(self, name, seed, duration_us, description, noise_rms=NOISE_FLOOR,
+                 offsets=None, ppm=(0, 0, 0, 0)):
+        self.name = name
+        self.description = description
+        self.rng = np.random.default_rng(seed)
+        self.length = int(duration_us * SAMPLES_PER_US)
+        self.noise_rms = noise_rms
+        self.offsets = offsets if offsets is not None else (0, 13, 27, 40)
+        self.ppm = ppm
+        self.tx = [[] for _ in range(4)]
+        self.groups = [config_group()]
+        self.events = []
+        self.quiet_groups = set()
+        self.cursor = [int(self.rng.integers(60, 400)) for _ in range(4)]
+
+    # Packets
+    # ==========================================================================
+
+    def add(self, subchannel, spec, start=None, level_db=0.0, cfo=None, channel="multipath",
+            spread=3.0, paths=3, noise_rms=None):
+        if start is None:
+            start = self.cursor[subchannel]
+        if cfo is None:
+            cfo = float(self.rng.uniform(-100e3, 100e3))
+        amplitude = NOMINAL_RMS * 10 ** (level_db / 20)
+        packet = TxPacket(subchannel, start, spec, amplitude, cfo)
+        packet.seed = int(self.rng.integers(1 << 31))
+        packet.channel = channel
+        packet.spread = spread
+        packet.paths = paths
+        packet.noise_rms = noise_rms
+        self.tx[subchannel].append(packet)
+        self.cursor[subchannel] = max(start + PACKET_PITCH, start + spec.samples() + PACKET_GAP)
+        return packet
+
+    def skip_to(self, subchannel, sample):
+        self.cursor[subchannel] = max(self.cursor[subchannel], sample)
+
+    def fits(self, subchannel, spec, end=None):
+        end = self.length - 200 if end is None else end
+        return self.cursor[subchannel] + spec.samples() <= end
+
+    def random_spec(self, formats=(FORMAT_HE_SU, FORMAT_HE_MU, FORMAT_EHT, FORMAT_LEGACY),
+                    weights=(3, 2, 3, 2), colors=None):
+        weights = np.array(weights, dtype=float)
+        fmt = int(self.rng.choice(formats, p=weights / weights.sum()))
+        if colors is None:
+            colors = (OWN_COLOR,) + OBSS_COLORS * 2 + UNKNOWN_COLORS
+        color = int(self.rng.choice(colors))
+        ul = int(self.rng.integers(0, 2))
+        symbols = int(self.rng.integers(2, 5)) if fmt != FORMAT_LEGACY else int(self.rng.integers(3, 7))
+        return PacketSpec(fmt, color=color, ul=ul, data_symbols=symbols)
+
+    # Samples and beats
+    # ==========================================================================
+
+    def samples(self):
+        result = []
+        for subchannel in range(4):
+            stream = packets.Stream(self.length)
+            stream.set_noise(0, self.length, self.noise_rms)
+            for packet in self.tx[subchannel]:
+                if packet.noise_rms is not None:
+                    stream.set_noise(packet.start - 100, packet.start + packet.spec.samples() + 20,
+                                     packet.noise_rms)
+            for packet in self.tx[subchannel]:
+                rng = np.random.default_rng(packet.seed)
+                waveform = packet.spec.waveform(rng)
+                if packet.channel == "flat":
+                    taps = packets.flat_channel(rng)
+                elif packet.channel == "shared":
+                    single = packets.multipath(rng, spread=packet.spread, paths=packet.paths,
+                                               antennas=1)[0]
+                    taps = [single * np.exp(2j * math.pi * rng.uniform()) for _ in range(4)]
+                else:
+                    taps = packets.multipath(rng, spread=packet.spread, paths=packet.paths)
+                stream.add(packet.start, waveform, taps, packet.amplitude, packet.cfo)
+            result.append(stream.quantize(self.rng))
+        return result
+
+    def beat_schedule(self):
+        """Cycle of every sample, with the port's one beat a cycle enforced."""
+        ideal = []
+        for subchannel in range(4):
+            rate = 10 ** 6 + self.ppm[subchannel]
+            for k in range(self.length):
+                cycle = self.offsets[subchannel] + (k * 425 * rate) // (8 * 10 ** 6)
+                ideal.append((cycle, subchannel, k))
+        ideal.sort()
+        schedule = []
+        last = -1
+        for cycle, subchannel, k in ideal:
+            cycle = max(cycle, last + 1)
+            schedule.append((cycle, subchannel, k))
+            last = cycle
+        return schedule
+
+    def main_reset_windows(self):
+        return [(cycle - model.RESET_GUARD_BEFORE, cycle + argument + model.RESET_GUARD_AFTER)
+                for cycle, kind, argument in self.events if kind == model.EVENT_MAIN_RESET]
+
+    def build(self):
+        samples = self.samples()
+        windows = self.main_reset_windows()
+        self.beats = []
+        self.sample_cycle = [dict() for _ in range(4)]
+        for cycle, subchannel, k in self.beat_schedule():
+            if any(low <= cycle < high for low, high in windows):
+                continue
+            samples_i, samples_q = samples[subchannel]
+            word = model.join_word(samples_i[k], samples_q[k])
+            self.beats.append((cycle, subchannel, word))
+            self.sample_cycle[subchannel][k] = cycle
+
+    # Files
+    # ==========================================================================
+
+    def write(self, directory):
+        prefix = os.path.join(directory, self.name)
+        with open(prefix + ".beats.hex", "w") as handle:
+            for cycle, subchannel, word in self.beats:
+                handle.write(f"{(cycle << 132) | (subchannel << 128) | word:041X}\n")
+            handle.write("F" * 41 + "\n")
+        with open(prefix + ".ring.hex", "w") as handle:
+            for index, group in enumerate(self.groups):
+                if index:
+                    handle.write(f"{model.GROUP_SEPARATOR:012X}\n")
+                for command, address, data in group:
+                    handle.write(f"{(command << 40) | (address << 32) | data:012X}\n")
+            handle.write("F" * 12 + "\n")
+        with open(prefix + ".events.hex", "w") as handle:
+            for cycle, kind, argument in sorted(self.events):
+                handle.write(f"{(cycle << 32) | (kind << 24) | argument:016X}\n")
+            handle.write("F" * 16 + "\n")
+        return prefix
+
+
+# ==============================================================================
+# Expected results
+# ==============================================================================
+
+
+def sample_bases(case):
+    """Global sample index of index 0 after each main reset, per subchannel."""
+    bases = [[(0, 0)] for _ in range(4)]
+    for cycle, kind, argument in case.events:
+        if kind != model.EVENT_MAIN_RESET:
+            continue
+        for subchannel in range(4):
+            first = min(k for k, c in case.sample_cycle[subchannel].items() if c >= cycle)
+            bases[subchannel].append((cycle, first))
+    return bases
+
+
+def attach_expectations(case, prefix):
+    beats, groups, events = model.read_case(prefix)
+    receiver = model.run_case(beats, groups, events)
+    bases = sample_bases(case)
+    for verdict in receiver.verdicts:
+        base = max(b for c, b in bases[verdict.subchannel] if c <= verdict.cycle)
+        global_ref = verdict.n_ref + base
+        match = None
+        for packet in case.tx[verdict.subchannel]:
+            if abs(packet.n0 - global_ref) <= 24 and packet.verdict is None:
+                match = packet
+                break
+        verdict.tx = match
+        if match is not None:
+            match.verdict = verdict
+        if verdict.packet.decision_job == model.JOB_SIGA2:
+            n0 = match.n0 if match is not None else global_ref
+            verdict.symbol_end_cycle = case.sample_cycle[verdict.subchannel][n0 + 319]
+    return receiver
+
+
+def write_expectations(receiver, prefix):
+    with open(prefix + ".expect.hex", "w") as handle:
+        for word in model.expect_lines(receiver):
+            handle.write(f"{word:08X}\n")
+    with open(prefix + ".table.hex", "w") as handle:
+        for word in model.table_lines(receiver):
+            handle.write(f"{word:08X}\n")
+
+
+def decode_summary(case, receiver):
+    """Compare each verdict with what was sent."""
+    counts = collections.Counter()
+    for subchannel in range(4):
+        for packet in case.tx[subchannel]:
+            if packet.start >= case.length:
+                continue
+            counts["sent"] += 1
+            verdict = packet.verdict
+            if verdict is None:
+                counts["lost" if getattr(packet, "reset_lost", False) else "missed"] += 1
+                continue
+            spec = packet.spec
+            if spec.lsig_fails or spec.signal_fails:
+                good = verdict.verdict_class == model.SIG_ERROR
+            elif spec.format == FORMAT_LEGACY:
+                good = verdict.verdict_class == model.LEGACY
+            else:
+                good = (verdict.verdict_class not in (model.LEGACY, model.SIG_ERROR)
+                        and verdict.format == spec.format and verdict.color == spec.color
+                        and verdict.ul == spec.ul)
+            counts["decoded" if good else "wrong"] += 1
+    counts["false"] = sum(1 for v in receiver.verdicts if v.tx is None)
+    counts["acs"] = receiver.worst_acs
+    return counts
+
+
+# ==============================================================================
+# Cases
+# ==============================================================================
+
+
+def fill(case, subchannel, end=None, **options):
+    while True:
+        spec = case.random_spec(**{k: v for k, v in options.items()
+                                   if k in ("formats", "weights", "colors")})
+        if not case.fits(subchannel, spec, end):
+            return
+        extra = {k: v for k, v in options.items() if k not in ("formats", "weights", "colors")}
+        level = extra.pop("level", None)
+        level_db = float(case.rng.uniform(*level)) if level else float(case.rng.uniform(-6, 4))
+        case.add(subchannel, spec, level_db=level_db, **extra)
+
+
+def case_workload():
+    case = Case("workload", 101, 400,
+                "All four subchannels busy at line rate for 400 us with independent sample "
+                "clocks (+12, -7, +3 and -18 ppm against the nominal 53.125 cycles per beat). "
+                "Legacy, HE SU, HE MU and EHT packets with random colors, levels from -6 to "
+                "+4 dB around the nominal RMS of 4096, carrier offsets up to 100 kHz and "
+                "three-path channels, with a noise floor 20 dB under the nominal level.",
+                offsets=(0, 13, 27, 40), ppm=(12, -7, 3, -18))
+    for subchannel in range(4):
+        fill(case, subchannel)
+    return case
+
+
+def case_formats():
+    case = Case("formats", 102, 175,
+                "Every format and every error at a high signal-to-noise ratio: legacy, HE SU, "
+                "HE MU and EHT packets, an L-SIG with bad parity, one with a bad rate bit, "
+                "and an HE-SIG-A and a U-SIG field with a bad CRC. The colors cover "
+                "the own color, SRG and non-SRG table entries, the entry whose hit count "
+                "saturates, and a color without an entry.")
+    plan = [
+        [PacketSpec(FORMAT_LEGACY, data_symbols=4),
+         PacketSpec(FORMAT_HE_SU, color=OWN_COLOR, ul=1, data_symbols=2),
+         PacketSpec(FORMAT_EHT, color=21, ul=0, data_symbols=2)],
+        [PacketSpec(FORMAT_HE_MU, color=44, ul=1, data_symbols=2),
+         PacketSpec(FORMAT_HE_SU, color=21, parity_error=True, data_symbols=2),
+         PacketSpec(FORMAT_HE_SU, color=35, ul=1, crc_error=True, data_symbols=2)],
+        [PacketSpec(FORMAT_EHT, color=UNKNOWN_COLORS[0], ul=1, data_symbols=2),
+         PacketSpec(FORMAT_LEGACY, rate_error=True, data_symbols=3),
+         PacketSpec(FORMAT_EHT, color=44, ul=1, crc_error=True, data_symbols=2)],
+        [PacketSpec(FORMAT_HE_SU, color=50, ul=0, data_symbols=2),
+         PacketSpec(FORMAT_HE_MU, color=50, ul=1, data_symbols=2),
+         PacketSpec(FORMAT_HE_MU, color=35, ul=0, data_symbols=2)],
+    ]
+    levels = [[0, 2, -2], [4, 0, 0], [0, 0, 0], [-2, 0, -6]]
+    for subchannel, specs in enumerate(plan):
+        for spec, level in zip(specs, levels[subchannel]):
+            case.add(subchannel, spec, level_db=level)
+    return case
+
+
+def case_cfo_noise():
+    case = Case("cfo_noise", 103, 200,
+                "Carrier offsets at the limit of an ordinary client, 200 to 240 kHz of either "
+                "sign (40 ppm at 6 GHz), at signal-to-noise ratios of 4 to 12 dB. HE SU, "
+                "HE MU, EHT and legacy packets.",
+                noise_rms=NOMINAL_RMS * 10 ** (-8 / 20), offsets=(5, 19, 33, 46))
+    for subchannel in range(4):
+        while True:
+            spec = case.random_spec()
+            if not case.fits(subchannel, spec):
+                break
+            sign = 1 if case.rng.integers(0, 2) else -1
+            case.add(subchannel, spec, level_db=float(case.rng.uniform(-4, 4)),
+                     cfo=sign * float(case.rng.uniform(200e3, 240e3)))
+    return case
+
+
+def case_tones():
+    case = Case("tones", 104, 200,
+                "HE SU, HE MU and EHT packets at 6 to 12 dB through six-path channels "
+                "spread over 7 samples, so the channel differs from tone to tone and the "
+                "estimates of tones 27 and 28 on each side matter. The EXTRA_SOFT registers "
+                "are checked for every packet with a passing signal field.",
+                noise_rms=NOMINAL_RMS * 10 ** (-9 / 20), offsets=(2, 16, 29, 43))
+    for subchannel in range(4):
+        fill(case, subchannel, formats=(FORMAT_HE_SU, FORMAT_HE_MU, FORMAT_EHT),
+             weights=(1, 1, 1), level=(-3, 3), spread=7.0, paths=6)
+    return case
+
+
+def case_acs():
+    case = Case("acs", 105, 200,
+                "Low signal-to-noise ratio (2 to 6 dB) through a two-path channel shared by "
+                "the four antennas, so that strong tones give soft bits at the limit of 15 "
+                "while faded tones carry errors. Every third packet is an HE or EHT packet "
+                "whose HE-SIG-A or U-SIG symbols are sent 12 dB above its preamble, with the "
+                "noise floor lowered to 14 dB under the preamble for its duration, so that "
+                "all 104 soft bits saturate and the decoder meets the largest candidate "
+                "difference that its metric allows (60).",
+                noise_rms=NOMINAL_RMS * 10 ** (-4 / 20), offsets=(7, 20, 34, 47))
+    for subchannel in range(4):
+        count = subchannel
+        while True:
+            count += 1
+            if count % 3 == 0:
+                spec = case.random_spec(formats=(FORMAT_HE_SU, FORMAT_HE_MU, FORMAT_EHT),
+                                        weights=(1, 1, 1))
+                spec.signal_gain = 4.0
+                if not case.fits(subchannel, spec):
+                    break
+                case.add(subchannel, spec, level_db=-6, channel="flat", noise_rms=NOISE_FLOOR)
+                continue
+            spec = case.random_spec(formats=(FORMAT_HE_SU, FORMAT_HE_MU, FORMAT_EHT,
+                                             FORMAT_LEGACY), weights=(2, 2, 2, 1))
+            if not case.fits(subchannel, spec):
+                break
+            case.add(subchannel, spec, level_db=float(case.rng.uniform(-2, 2)),
+                     channel="shared", spread=5.0, paths=2)
+    return case
+
+
+def case_latency(deltas=None):
+    case = Case("latency", 106, 195,
+                "Three groups of packets in which subchannels 0 to 2 find L-SIG at the same "
+                "sample index, so their SIGA2 jobs are posted within three cycles of each "
+                "other, while subchannel 3 posts its L-LTF job one, two or three beats "
+                "earlier (about 4, 57 and 110 cycles). Flat channels at 20 dB. The beats of "
+                "subchannels 0 to 2 are one cycle apart.",
+                offsets=(0, 1, 2, 50))
+    deltas = deltas or {}
+    formats = [FORMAT_HE_SU, FORMAT_HE_MU, FORMAT_EHT]
+    colors = [21, 35, OWN_COLOR]
+    for group in range(3):
+        target = 700 + group * 1050
+        for subchannel in range(4):
+            if subchannel < 3:
+                spec = PacketSpec(formats[(subchannel + group) % 3],
+                                  color=colors[(subchannel + group) % 3], ul=group & 1,
+                                  data_symbols=2)
+                reference = target
+            else:
+                spec = PacketSpec(formats[group], color=44, ul=1, data_symbols=2)
+                reference = target + 315 - 32 - (group + 1)
+            delta, variant = deltas.get((subchannel, group), (0, 0))
+            packet = case.add(subchannel, spec, start=reference - packets.PREAMBLE - delta,
+                              channel="flat", level_db=0)
+            packet.seed += 7919 * variant
+            packet.target_ref = reference
+    return case
+
+
+def latency_errors(deltas):
+    case = case_latency(deltas)
+    case.build()
+    errors = {}
+    for verdict in run_built(case).verdicts:
+        for group, packet in enumerate(case.tx[verdict.subchannel]):
+            if abs(packet.n0 - verdict.n_ref) <= 24:
+                errors[(verdict.subchannel, group)] = verdict.n_ref - packet.target_ref
+    return errors
+
+
+def latency_case():
+    """Place the latency packets by the timing the detector finds, not as sent."""
+    # The timing found does not follow a shifted packet one for one, because the
+    # noise under it changes too, so a packet that misses is tried at nearby
+    # offsets and then with other contents.
+    errors = latency_errors({})
+    settled = {key: (0, 0) for key, error in errors.items() if error == 0}
+    for variant in range(6):
+        base = latency_errors({**settled, **{key: (0, variant) for key in errors
+                                             if key not in settled}})
+        for step in (0, 1, -1, 2, -2, 3, -3, 4, -4):
+            open_keys = [key for key in errors if key not in settled]
+            if not open_keys:
+                return case_latency(settled)
+            trial = dict(settled)
+            trial.update({key: (base[key] + step, variant) for key in open_keys})
+            found = latency_errors(trial)
+            for key in open_keys:
+                if found.get(key) == 0:
+                    settled[key] = trial[key]
+    raise RuntimeError("latency packets could not be aligned")
+
+
+def run_built(case):
+    groups = case.groups
+    return model.run_case(case.beats, groups, case.events)
+
+
+def fill_before(case, subchannel, start, **options):
+    """Random packets at the full pitch up to a planned packet at start."""
+    while case.cursor[subchannel] + PACKET_PITCH <= start:
+        spec = case.random_spec(**options)
+        case.add(subchannel, spec, level_db=float(case.rng.uniform(-6, 4)))
+    case.skip_to(subchannel, start)
+
+
+def reset_main_case():
+    case = Case("reset_main", 107, 240,
+                "rst_n is held low for 24 cycles in mid-traffic, at a point where no verdict "
+                "is being decided. At that point subchannel 0 is in the L-LTF of a packet, "
+                "subchannel 1 between RL-SIG and the second signal symbol, subchannel 2 in "
+                "the data symbols after a verdict and subchannel 3 in a gap, so the first two "
+                "packets are lost. Ring group 1 re-sends OWN, LEVELS and every table entry "
+                "but color 58, which keeps its contents with its valid bit clear. Later "
+                "packets are expected with the sample indices restarted at 0, and one of "
+                "them carries color 58 (UNKNOWN_COLOR).")
+    case.quiet_groups = {1}
+    width = 24
+    reset_cycle = int(100 * CYCLES_PER_US)
+    colors = (OWN_COLOR, 21, 35, 44, 50, SPARE_COLOR, 7)
+    phases = (-60, 200, 500, 950)
+    for subchannel, phase in enumerate(phases):
+        reset_sample = int((reset_cycle - case.offsets[subchannel]) / 53.125)
+        start = reset_sample - phase - packets.PREAMBLE
+        fill_before(case, subchannel, start, colors=colors)
+        spec = PacketSpec(FORMAT_HE_SU, color=21, ul=0, data_symbols=4)
+        packet = case.add(subchannel, spec, level_db=0)
+        packet.reset_lost = subchannel in (0, 1)
+
+    group_cycle = reset_cycle + width + 200
+    restart = int((group_cycle + RING_QUIET) / 53.125) + 1
+    for subchannel in range(4):
+        case.skip_to(subchannel, restart + 40 * subchannel)
+        if subchannel == 2:
+            case.add(subchannel, PacketSpec(FORMAT_HE_MU, color=SPARE_COLOR, ul=1, data_symbols=2))
+        fill(case, subchannel, colors=(OWN_COLOR, 21, 35, 44, 7))
+
+    case.build()
+    check_reset_clearance(case, run_built(case), reset_cycle, width)
+    case.events.append((reset_cycle, model.EVENT_MAIN_RESET, width))
+    case.events.append((group_cycle, model.EVENT_RING_GROUP, 1))
+    table = {c: e for c, e in TABLE.items() if c != SPARE_COLOR}
+    case.groups.append(config_group(table))
+    case.reset_cycle = reset_cycle
+    return case
+
+
+def check_reset_clearance(case, receiver, reset_cycle, width):
+    """The reset must not fall within a verdict's decision time."""
+    for packet_list in case.tx:
+        for packet in packet_list:
+            for offset in (75, 155, 315):
+                cycle = case.sample_cycle[packet.subchannel].get(packet.n0 + offset)
+                if cycle is None:
+                    continue
+                assert not reset_cycle - RESET_CLEARANCE <= cycle <= reset_cycle + width + 64, \
+                    f"reset at {reset_cycle} meets a deciding symbol at {cycle}"
+    for verdict in receiver.verdicts:
+        assert not reset_cycle - RESET_CLEARANCE <= verdict.cycle <= reset_cycle + width + 64
+
+
+def reset_ring_case():
+    case = Case("reset_ring", 108, 200,
+                "ring_rst_n is held low for 40 ring_clk cycles while ring group 1 is being "
+                "sent. Group 1 writes values already in place and reads registers, so it gives "
+                "the same results whether or not a frame is lost. Group 2 follows the reset and "
+                "writes the table entry of color 27, which later packets use (SR_ALLOWED).")
+    case.quiet_groups = {2}
+    group1 = int(40 * CYCLES_PER_US)
+    group2 = int(70 * CYCLES_PER_US)
+    case.events.append((group1, model.EVENT_RING_GROUP, 1))
+    case.events.append((group1 + 1500, model.EVENT_RING_RESET, 40))
+    case.events.append((group2, model.EVENT_RING_GROUP, 2))
+    case.groups.append([(model.CMD_REG_READ, model.REG_ID, 0),
+                        (model.CMD_REG_WRITE, model.REG_OWN, OWN_COLOR | (SEGMENT << 8) | (1 << 16)),
+                        (model.CMD_REG_WRITE, model.REG_LEVELS, LEVELS),
+                        (model.CMD_TABLE_WRITE, SPARE_COLOR, table_word(*TABLE[SPARE_COLOR])),
+                        (model.CMD_REG_READ, model.REG_VALID_LO, 0),
+                        (model.CMD_REG_WRITE, model.REG_DETECT, model.DETECT_RESET),
+                        (model.CMD_TABLE_READ, 21, 0),
+                        (model.CMD_REG_READ, model.REG_LEVELS, 0)])
+    case.groups.append([(model.CMD_TABLE_WRITE, LATE_COLOR, table_word(*LATE_ENTRY)),
+                        (model.CMD_REG_READ, model.REG_OWN, 0),
+                        (model.CMD_TABLE_READ, LATE_COLOR, 0)])
+    colors = (OWN_COLOR, 21, 35, 44, 50, 7)
+    before = int(group2 / 53.125) - 60
+    late = int((group2 + RING_QUIET) / 53.125)
+    for subchannel in range(4):
+        fill(case, subchannel, end=before, colors=colors)
+        case.skip_to(subchannel, late)
+        fill(case, subchannel, colors=colors + (LATE_COLOR, LATE_COLOR))
+    return case
+
+
+# ==============================================================================
+# Main
+# ==============================================================================
+
+CASES = ["workload", "formats", "cfo_noise", "latency", "tones", "acs", "reset_main",
+         "reset_ring"]
+
+BUILDERS = {"workload": case_workload, "formats": case_formats, "cfo_noise": case_cfo_noise,
+            "latency": latency_case, "tones": case_tones, "acs": case_acs,
+            "reset_main": reset_main_case, "reset_ring": reset_ring_case}
+
+
+def check_quiet(case, receiver):
+    """No detection or classification may fall where a ring group is landing."""
+    for cycle, kind, argument in case.events:
+        if kind != model.EVENT_RING_GROUP or argument not in case.quiet_groups:
+            continue
+        for verdict in receiver.verdicts:
+            assert not cycle <= verdict.cycle <= cycle + RING_QUIET, \
+                f"{case.name}: verdict at {verdict.cycle} while group {argument} lands"
+            detect_cycle = verdict.packet.detect_cycle
+            assert not cycle <= detect_cycle <= cycle + RING_QUIET, \
+                f"{case.name}: detection at {detect_cycle} while group {argument} lands"
+
+
+def generate(name, directory):
+    case = BUILDERS[name]()
+    case.build()
+    prefix = case.write(directory)
+    receiver = attach_expectations(case, prefix)
+    check_quiet(case, receiver)
+    write_expectations(receiver, prefix)
+    return case, receiver
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases and their expected results.")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      "..", "tests", "cases"))
+    parser.add_argument("cases", nargs="*", default=CASES)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    classes = collections.Counter()
+    summaries = {}
+    for name in args.cases:
+        case, receiver = generate(name, args.out)
+        summary = decode_summary(case, receiver)
+        summaries[name] = (case, receiver, summary)
+        for verdict in receiver.verdicts:
+            classes[model.CLASS_NAMES[verdict.verdict_class]] += 1
+        size = sum(os.path.getsize(os.path.join(args.out, f"{name}.{kind}.hex"))
+                   for kind in ("beats", "ring", "events", "expect", "table"))
+        print(f"{name:10s} beats {len(case.beats):6d}  verdicts {len(receiver.verdicts):3d}  "
+              f"sent {summary['sent']:3d}  decoded {summary['decoded']:3d}  "
+              f"wrong {summary['wrong']:2d}  missed {summary['missed']:2d}  "
+              f"lost {summary['lost']:2d}  false {summary['false']:2d}  "
+              f"largest ACS difference {summary['acs']:2d}  {size / 1e6:.2f} MB")
+    print("classes:", dict(classes))
+    if set(args.cases) == set(CASES):
+        missing = set(model.CLASS_NAMES[1:]) - set(classes)
+        if missing:
+            print("classes never produced:", sorted(missing))
+            sys.exit(1)
+        write_readme(args.out, summaries)
+
+
+def write_readme(directory, summaries):
+    rule = "=" * 78
+    lines = [".. " + rule[3:],
+             ".. README.rst    Generated test cases and their expected results",
+             ".. " + rule[3:],
+             "",
+             "==========",
+             "Test cases",
+             "==========",
+             "",
+             "Every file in this directory is written by the reference model's case",
+             "generator and must not be edited by hand. To regenerate them, run this from",
+             "the repository root::",
+             "",
+             "   python3 model/gen_cases.py",
+             "",
+             "The random seeds are fixed, so the output is the same byte for byte with the",
+             "same numpy release. The expected results come from running the bit-true model",
+             "on the beats exactly as written, and ``python3 model/opd_model.py",
+             "tests/cases/NAME --check`` repeats that run and compares.",
+             "",
+             "Files",
+             "=====",
+             "",
+             "Each case NAME has five files, all hexadecimal with one fixed-width word a line",
+             "and a last line of all F digits. The fields are listed in the following table.",
+             "",
+             ".. table:: Case files",
+             "",
+             "   ================ ========= ===================================================",
+             "   File             Digits    Content",
+             "   ================ ========= ===================================================",
+             "   NAME.beats.hex   41        cycle[31:0], 2'b00, tuser[1:0], tdata[127:0]",
+             "   NAME.ring.hex    12        command[7:0], address[7:0], data[31:0], groups",
+             "                              separated by FEFEFEFEFEFE",
+             "   NAME.events.hex  16        cycle[31:0], type[7:0], argument[23:0]",
+             "   NAME.expect.hex  8         six words for each expected verdict",
+             "   NAME.table.hex   8         color table at the end, {3'b000, valid, word}",
+             "   ================ ========= ===================================================",
+             "",
+             "Cycles count ``clk`` cycles from the start of the case, after ring group 0 has",
+             "been sent. Event type 1 holds ``rst_n`` low for ARGUMENT ``clk`` cycles, type",
+             "2 holds ``ring_rst_n`` low for ARGUMENT ``ring_clk`` cycles and type 3 sends",
+             "ring group ARGUMENT. The six words of a verdict are {subchannel, verdict bits",
+             "6:0, RSSI, color}, n_ref, the carrier step, EXTRA_SOFT1, EXTRA_SOFT2 and the",
+             "cycle of the beat with the last sample of the second signal symbol. Words that",
+             "do not apply, and table entries that are not checked, are FFFFFFFF. The",
+             "verdicts are listed by subchannel in packet order.",
+             "",
+             "Configuration",
+             "=============",
+             ""]
+    lines += wrap_text(
+        f"Ring group 0 sets OWN to color {OWN_COLOR}, segment {SEGMENT} and ownership 1, and "
+        f"LEVELS to 0x{LEVELS:08X} (NON_SRG_LEVEL {NON_SRG_LEVEL} dBm, RSSI_OFFSET "
+        f"{RSSI_OFFSET} dBm). DETECT keeps its reset value. The table entries written are "
+        "listed in the following table. Colors " + ", ".join(str(c) for c in UNKNOWN_COLORS[:-1])
+        + f" and {UNKNOWN_COLORS[-1]} have no entry and give UNKNOWN_COLOR.")
+    lines += ["",
+             ".. table:: Color table entries of group 0",
+             "",
+             "   ====== ======= ===== ==========",
+             "   Color  Level   SRG   Hit count",
+             "   ====== ======= ===== ==========",
+             ]
+    for color, (level, srg, hits) in sorted(TABLE.items()):
+        lines.append(f"   {color:<6d} {level:<7d} {srg:<5d} 0x{hits:05X}")
+    lines += ["   ====== ======= ===== ==========", ""]
+    lines += wrap_text(
+        "Color 50 starts one below the saturated hit count. The noise floor of most cases is "
+        f"an RMS of {NOISE_FLOOR} against a nominal signal RMS of {NOMINAL_RMS}. A lower floor "
+        "is avoided, because the truncated 8-bit detector samples of such noise pass the "
+        "detection test of the IDLE state with the reset MIN_POWER.")
+    lines += ["",
+              "Cases",
+              "=====",
+              ""]
+    for name in CASES:
+        case, receiver, summary = summaries[name]
+        title = f"{name}"
+        lines += [title, "-" * len(title), ""]
+        lines += wrap_text(case.description)
+        lines.append("")
+    lines += ["Decoding",
+              "========",
+              "",
+              "The following table compares the verdicts with the packets as sent. A packet",
+              "counts as decoded when its format, color and UL flag are right, or when the",
+              "verdict is LEGACY or SIG_ERROR as intended. Missed packets were not detected",
+              "or gave a wrong verdict class, lost packets were cut by a main reset, and",
+              "false verdicts have no packet behind them. The last column is the largest",
+              "candidate difference met in any add-compare-select of the case.",
+              "",
+              ".. table:: Decoding by case",
+              "",
+              "   ============ ====== ======== ======= ====== ====== ====== ============",
+              "   Case         Sent   Decoded  Wrong   Missed Lost   False  Difference",
+              "   ============ ====== ======== ======= ====== ====== ====== ============"]
+    for name in CASES:
+        case, receiver, s = summaries[name]
+        lines.append(f"   {name:<12s} {s['sent']:<6d} {s['decoded']:<8d} {s['wrong']:<7d} "
+                     f"{s['missed']:<6d} {s['lost']:<6d} {s['false']:<6d} {s['acs']:<12d}")
+    lines += ["   ============ ====== ======== ======= ====== ====== ====== ============", ""]
+    with open(os.path.join(directory, "README.rst"), "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def wrap_text(text, width=78):
+    lines = []
+    line = ""
+    for word in text.split():
+        if len(line) + len(word) + 1 > width:
+            lines.append(line)
+            line = word
+        else:
+            line = f"{line} {word}" if line else word
+    if line:
+        lines.append(line)
+    return lines
+
+
+if __name__ == "__main__":
+    main()

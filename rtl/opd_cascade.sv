@@ -1,0 +1,70 @@
+// =============================================================================
+// opd_cascade.sv    Cascade record registers and verdict merge
+// =============================================================================
+
+module opd_cascade (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         reset_active_n,
+
+  input  logic         ownership,
+  input  logic [1:0]   segment,
+
+  input  logic         verdict_valid,
+  input  logic [1:0]   verdict_sub,
+  input  logic [6:0]   verdict_byte,
+
+  input  logic [127:0] casc_in,
+  output logic [127:0] casc_out
+);
+
+  // ===========================================================================
+  // Own verdict bytes
+  // ===========================================================================
+
+  logic [3:0][7:0] own_bytes;
+  logic [7:0]      last_byte;
+  logic            toggle;
+
+  assign last_byte = own_bytes[verdict_sub];
+  assign toggle    = !last_byte[7];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_bytes <= '0;
+    end else if (verdict_valid) begin
+      own_bytes[verdict_sub] <= {toggle, verdict_byte};
+    end
+  end
+
+  // ===========================================================================
+  // West register, merge, east register
+  // ===========================================================================
+
+  // The record registers have no reset, so an instance in reset still
+  // forwards the bytes of the others. The merge is gated by the reset
+  // synchronizer output itself, so it stops in the cycle the reset asserts.
+  logic [127:0]     west_record;
+  logic [15:0][7:0] merged_record;
+  logic             merge;
+
+  assign merge = ownership && reset_active_n;
+
+  always_ff @(posedge clk) begin
+    west_record <= casc_in;
+  end
+
+  always_comb begin
+    merged_record = west_record;
+    for (int byte_index = 0; byte_index < 16; byte_index++) begin
+      if (merge && (byte_index / 4 == int'(segment))) begin
+        merged_record[byte_index] = own_bytes[byte_index % 4];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    casc_out <= merged_record;
+  end
+
+endmodule

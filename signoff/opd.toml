@@ -1,0 +1,84 @@
+# ==============================================================================
+# opd.toml    Sign-off configuration of skagway_opd
+# ==============================================================================
+
+include = "signoff/opd.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/opd/1_synth.v"
+odb   = "build/opd/6_final.odb"
+gds   = "build/opd/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/opd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/opd_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros (the kit ships no GDS for them)
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib" }
+model = ["macros/fakeram7_64x28.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "each reset asserts through its own DFFASRHQNx1 synchronizer and releases on two clock edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.ring_req_toggle", "u_config.main_ack_toggle"]
+reason = "request and acknowledge toggles of the ring handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_sync_main.u_stage_2", "u_reset_sync_ring.u_stage_2"]
+reason = "each domain's synchronized reset crosses to the other as a level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.ring_cmd", "u_ring_node.ring_addr", "u_ring_node.ring_wdata"]
+reason = "command, address and data are held until the acknowledge returns; the synchronized request qualifies them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.main_ack_ok", "u_config.main_rdata"]
+reason = "status and read data are held from before the acknowledge toggles until the next request; the synchronized acknowledge qualifies them"

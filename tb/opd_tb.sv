@@ -1,0 +1,2009 @@
+// =============================================================================
+// opd_tb.sv    Self-checking top-level testbench
+// =============================================================================
+
+module opd_tb;
+
+  // ===========================================================================
+  // Limits and register map
+  // ===========================================================================
+
+  localparam int MAX_BEATS   = 1 << 18;
+  localparam int MAX_RING    = 4096;
+  localparam int MAX_GROUPS  = 64;
+  localparam int MAX_EVENTS  = 256;
+  localparam int MAX_RECORDS = 2048;
+  localparam int MAX_FRAMES  = 1 << 14;
+
+  localparam int VERDICT_LIMIT = 800;
+  localparam int RING_LATENCY  = 15;
+  localparam int RING_GAP      = 16;
+
+  localparam logic [7:0] REG_ID        = 8'h00;
+  localparam logic [7:0] REG_OWN       = 8'h01;
+  localparam logic [7:0] REG_LEVELS    = 8'h02;
+  localparam logic [7:0] REG_DETECT    = 8'h03;
+  localparam logic [7:0] REG_STATUS    = 8'h04;
+  localparam logic [7:0] REG_VALID_LO  = 8'h05;
+  localparam logic [7:0] REG_VALID_HI  = 8'h06;
+  localparam logic [7:0] REG_LAST_INFO = 8'h10;
+  localparam logic [7:0] REG_TIMING    = 8'h14;
+  localparam logic [7:0] REG_CFO       = 8'h18;
+  localparam logic [7:0] REG_EXTRA1    = 8'h1C;
+  localparam logic [7:0] REG_EXTRA2    = 8'h20;
+
+  localparam logic [31:0] ID_VALUE     = 32'h4F50_4401;
+  localparam logic [31:0] LEVELS_RESET = 32'h0000_9CAE;
+  localparam logic [31:0] DETECT_RESET = 32'h0140_0040;
+
+  localparam logic [1:0] CMD_REG_READ    = 2'd0;
+  localparam logic [1:0] CMD_REG_WRITE   = 2'd1;
+  localparam logic [1:0] CMD_TABLE_READ  = 2'd2;
+  localparam logic [1:0] CMD_TABLE_WRITE = 2'd3;
+
+  localparam logic [2:0] CLASS_INTRA      = 3'd2;
+  localparam logic [2:0] CLASS_SR_ALLOWED = 3'd3;
+  localparam logic [2:0] CLASS_SR_BLOCKED = 3'd4;
+  localparam logic [2:0] CLASS_UNKNOWN    = 3'd5;
+
+  localparam logic [47:0] GROUP_SEPARATOR = 48'hFEFE_FEFE_FEFE;
+
+  // Purpose of a ring frame, which decides how its reply is checked
+  localparam logic [1:0] USE_PLAIN   = 2'd0;
+  localparam logic [1:0] USE_VERDICT = 2'd1;
+  localparam logic [1:0] USE_CAPTURE = 2'd2;
+
+  localparam logic [2:0] FRAME_PENDING = 3'd0;
+  localparam logic [2:0] FRAME_DONE    = 3'd1;
+  localparam logic [2:0] FRAME_NACK    = 3'd2;
+  localparam logic [2:0] FRAME_PASSED  = 3'd3;
+  localparam logic [2:0] FRAME_LOST    = 3'd4;
+
+  typedef struct packed {
+    logic [7:0]  hop;
+    logic [7:0]  control;
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic [1:0]  purpose;
+    logic [31:0] expect_data;
+    logic [31:0] expect_mask;
+    logic [1:0]  subchannel;
+    logic [31:0] serial;
+    logic [31:0] id;
+    logic [31:0] in_ring;
+    logic [31:0] in_clk;
+  } frame_t;
+
+  typedef struct packed {
+    logic       active;
+    logic       open;
+    logic       on_a;
+    logic [1:0] segment_a;
+    logic       on_b;
+    logic [1:0] segment_b;
+  } merge_t;
+
+  // ===========================================================================
+  // Ports and design
+  // ===========================================================================
+
+  logic         clk           = 1'b0;
+  logic         ring_clk      = 1'b0;
+  logic         rst_n         = 1'b0;
+  logic         ring_rst_n    = 1'b0;
+  logic [127:0] s_axis_tdata  = '0;
+  logic [1:0]   s_axis_tuser  = '0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic [127:0] casc_in       = '0;
+  logic [127:0] casc_out;
+  logic [7:0]   ring_in_data  = '0;
+  logic         ring_in_valid = 1'b0;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_valid;
+  logic         scan_en       = 1'b0;
+  logic [7:0]   scan_in       = '0;
+  logic [7:0]   scan_out;
+
+  skagway_opd dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .casc_in        (casc_in),
+    .casc_out       (casc_out),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+
+  localparam real RING_PHASE_NS = 3.217;
+
+  real period_ns     = 0.941;
+  real clk_period_ps = 941.0;
+  real clk_low_ps    = 471.0;
+
+  initial begin : clock_main
+    int  period_ps;
+    real high_ns;
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps     = int'(period_ns * 1000.0);
+    clk_period_ps = real'(period_ps);
+    clk_low_ps    = real'(period_ps - period_ps / 2);
+    high_ns       = (period_ps / 2) / 1000.0;
+    low_ns        = clk_low_ps / 1000.0;
+    forever begin
+      #(low_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // An odd start phase walks the ring edges through every phase of clk
+  initial begin : clock_ring
+    #(RING_PHASE_NS);
+    forever begin
+      ring_clk = 1'b1;
+      #5.0;
+      ring_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  int clk_count  = 0;
+  int ring_count = 0;
+
+  always @(posedge clk)      clk_count  <= clk_count + 1;
+  always @(posedge ring_clk) ring_count <= ring_count + 1;
+
+  // ===========================================================================
+  // Verdict and failure
+  // ===========================================================================
+
+  bit    failed    = 1'b0;
+  string test_name = "workload";
+
+  function automatic void fail(string reason);
+    if (!failed)
+      $display("BENCH FAIL %s: %s", test_name, reason);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  real watchdog_ns = 2.0e5;
+
+  initial begin : watchdog
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns)
+        fail($sformatf("watchdog at %0.0f ns", $realtime));
+    end
+  end
+
+  // ===========================================================================
+  // Case files
+  // ===========================================================================
+
+  logic [163:0] beat_mem   [MAX_BEATS];
+  logic [47:0]  ring_mem   [MAX_RING];
+  logic [63:0]  event_mem  [MAX_EVENTS];
+  logic [31:0]  expect_mem [MAX_RECORDS * 6 + 1];
+  logic [31:0]  table_mem  [65];
+
+  int beat_total   = 0;
+  int event_total  = 0;
+  int record_total = 0;
+  int group_total  = 0;
+  int group_first [MAX_GROUPS];
+  int group_size  [MAX_GROUPS];
+  bit table_given  = 1'b0;
+
+  // Records of each subchannel in verdict order
+  int record_of    [4][MAX_RECORDS];
+  int record_count [4];
+  int record_next  [4];
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic string case_path(string name, string kind);
+    return {"tests/cases/", name, ".", kind, ".hex"};
+  endfunction
+
+  function automatic int beat_cycle(int index);
+    return int'(beat_mem[index][163:132]);
+  endfunction
+
+  function automatic int event_cycle(int index);
+    return int'(event_mem[index][63:32]);
+  endfunction
+
+  function automatic logic [31:0] record_word(int record, int word);
+    return expect_mem[record * 6 + word];
+  endfunction
+
+  // Keeps the beats and records of the subchannels in keep_mask
+  task automatic load_case(string name, logic [3:0] keep_mask);
+    int kept;
+    int first;
+    foreach (record_count[j]) begin
+      record_count[j] = 0;
+      record_next[j]  = 0;
+    end
+    foreach (group_size[g]) begin
+      group_first[g] = 0;
+      group_size[g]  = 0;
+    end
+
+    foreach (expect_mem[i])
+      expect_mem[i] = '1;
+    foreach (table_mem[i])
+      table_mem[i] = '1;
+
+    if (!file_exists(case_path(name, "beats")) || !file_exists(case_path(name, "ring")) ||
+        !file_exists(case_path(name, "events")) || !file_exists(case_path(name, "expect")))
+      fail($sformatf("case %s is missing from tests/cases", name));
+
+    // Beats
+    $readmemh(case_path(name, "beats"), beat_mem);
+    beat_total = -1;
+    kept       = 0;
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      if (&beat_mem[i]) begin
+        beat_total = kept;
+        break;
+      end
+      if (keep_mask[beat_mem[i][129:128]]) begin
+        if (kept > 0 && beat_cycle(kept - 1) >= beat_cycle(i))
+          fail($sformatf("%s beats not in ascending cycle order at line %0d", name, i + 1));
+        beat_mem[kept] = beat_mem[i];
+        kept++;
+      end
+    end
+    if (beat_total < 0)
+      fail($sformatf("%s beats: no sentinel within %0d lines", name, MAX_BEATS));
+
+    // Ring groups
+    $readmemh(case_path(name, "ring"), ring_mem);
+    group_total = 1;
+    first       = 0;
+    for (int i = 0; i < MAX_RING; i++) begin
+      if (&ring_mem[i]) begin
+        group_size[group_total - 1] = i - first;
+        break;
+      end
+      if (i == MAX_RING - 1)
+        fail($sformatf("%s ring: no sentinel", name));
+      if (ring_mem[i] == GROUP_SEPARATOR) begin
+        group_size[group_total - 1] = i - first;
+        first = i + 1;
+        group_first[group_total] = first;
+        group_total++;
+        if (group_total > MAX_GROUPS)
+          fail($sformatf("%s ring: more than %0d groups", name, MAX_GROUPS));
+      end
+    end
+
+    // Events
+    $readmemh(case_path(name, "events"), event_mem);
+    event_total = -1;
+    for (int i = 0; i < MAX_EVENTS; i++)
+      if (&event_mem[i]) begin
+        event_total = i;
+        break;
+      end
+    if (event_total < 0)
+      fail($sformatf("%s events: no sentinel", name));
+    for (int i = 1; i < event_total; i++)
+      if (event_cycle(i) < event_cycle(i - 1))
+        fail($sformatf("%s events not in cycle order", name));
+
+    // Expected verdicts
+    $readmemh(case_path(name, "expect"), expect_mem);
+    record_total = -1;
+    for (int r = 0; r < MAX_RECORDS; r++) begin
+      if (record_word(r, 0) == 32'hFFFF_FFFF) begin
+        record_total = r;
+        break;
+      end
+      if (record_word(r, 0)[31:26] != 0 || record_word(r, 0)[23])
+        fail($sformatf("%s expect: malformed record %0d", name, r));
+      if (keep_mask[record_word(r, 0)[25:24]]) begin
+        int j;
+        j = int'(record_word(r, 0)[25:24]);
+        record_of[j][record_count[j]] = r;
+        record_count[j]++;
+      end
+    end
+    if (record_total < 0)
+      fail($sformatf("%s expect: no sentinel", name));
+
+    // Final color table, when the case gives one
+    table_given = file_exists(case_path(name, "table"));
+    if (table_given) begin
+      $readmemh(case_path(name, "table"), table_mem);
+      if (table_mem[64] != 32'hFFFF_FFFF)
+        fail($sformatf("%s table: no sentinel after 64 lines", name));
+    end
+  endtask
+
+  // ===========================================================================
+  // Expected state of the design
+  // ===========================================================================
+
+  // Configuration registers 1 to 4 (OWN, LEVELS, DETECT, STATUS), with a
+  // second allowed value while a write's fate is unknown (lost to a reset)
+  logic [31:0] config_value  [1:4];
+  logic [31:0] config_alt    [1:4];
+  bit          config_alt_on [1:4];
+  logic [31:0] config_mask   [1:4] = '{32'h0001_033F, 32'h0000_FFFF, 32'h0FFF_FFFF, 32'h0000_000F};
+
+  // An OWN write between its first byte and its reply
+  bit          own_open    = 1'b0;
+  logic [31:0] own_pending = '0;
+
+  logic [27:0] table_word    [64];
+  bit          table_known   [64];
+  logic [27:0] table_alt     [64];
+  bit          table_alt_on  [64];
+  bit          table_open    [64];
+  logic [27:0] table_pending [64];
+  logic [63:0] valid_bits    = '0;
+  logic [63:0] valid_unsure  = '0;
+
+  // LAST_INFO, then TIMING, CFO, EXTRA_SOFT1 and EXTRA_SOFT2, which hold until
+  // the next packet's timing is found
+  logic [31:0] last_info         [4];
+  logic [31:0] info_value        [4][4];
+  bit          info_known        [4][4];
+  int          samples_in_window [4];
+
+  logic [7:0]  verdict_byte   [4];
+  int          verdict_serial [4];
+  int          verdict_cycle  [4];
+  int          merge_since    [4];
+
+  // Figures
+  int  latency_max         = -1;
+  int  latency_count       = 0;
+  int  cascade_latency_max = -1;
+  int  beats_accepted [4];
+  real beats_first_ns [4];
+  real beats_last_ns  [4];
+  real traffic_first_ns = -1.0;
+  real traffic_last_ns  = -1.0;
+
+  // Expected classes come from the bench's own table, not the case file
+  bit derive_classes = 1'b0;
+  int unknown_seen   = 0;
+
+  function automatic void clear_main_state();
+    config_value[1]  = '0;
+    config_value[2]  = LEVELS_RESET;
+    config_value[3]  = DETECT_RESET;
+    config_value[4]  = '0;
+    config_alt_on    = '{default: 1'b0};
+    valid_bits       = '0;
+    valid_unsure     = '0;
+    foreach (table_alt_on[c])
+      table_alt_on[c] = 1'b0;
+    foreach (last_info[j]) begin
+      last_info[j]         = '0;
+      info_value[j]        = '{default: '0};
+      info_known[j]        = '{default: 1'b1};
+      samples_in_window[j] = 0;
+    end
+  endfunction
+
+  initial begin
+    clear_main_state();
+    foreach (table_word[c]) begin
+      table_word[c]    = '0;
+      table_known[c]   = 1'b0;
+      table_alt[c]     = '0;
+      table_open[c]    = 1'b0;
+      table_pending[c] = '0;
+    end
+    foreach (verdict_serial[j]) begin
+      verdict_byte[j]   = '0;
+      merge_since[j]    = -1;
+      verdict_serial[j] = 0;
+      verdict_cycle[j]  = 0;
+      beats_accepted[j] = 0;
+      beats_first_ns[j] = 0.0;
+      beats_last_ns[j]  = 0.0;
+    end
+  end
+
+  function automatic logic [31:0] info_word(logic [6:0] verdict, logic [7:0] rssi, logic [7:0] color);
+    return {11'd0, verdict[1], verdict[0], verdict[6:4], verdict[3:2], color[5:0], rssi};
+  endfunction
+
+  // Class of a packet with a passing signal field, Table 3 of the interface
+  function automatic logic [6:0] classify(int record, logic [31:0] own, logic [31:0] levels,
+                                          logic [27:0] word, bit valid);
+    logic [5:0] color;
+    logic [7:0] rssi;
+    logic [7:0] level;
+    logic [1:0] format;
+    logic       ul;
+    color  = record_word(record, 0)[5:0];
+    rssi   = record_word(record, 0)[15:8];
+    format = record_word(record, 0)[19:18];
+    ul     = record_word(record, 0)[16];
+    if (color == own[5:0])
+      return {CLASS_INTRA, format, 1'b0, ul};
+    if (!valid)
+      return {CLASS_UNKNOWN, format, 1'b0, ul};
+    level = word[8] ? word[7:0] : levels[7:0];
+    if ($signed(rssi) < $signed(level))
+      return {CLASS_SR_ALLOWED, format, word[8], ul};
+    return {CLASS_SR_BLOCKED, format, word[8], ul};
+  endfunction
+
+  // Whether a verdict byte is one the design may give for this record
+  function automatic bit verdict_allowed(int record, logic [6:0] verdict);
+    logic [6:0]  given;
+    logic [5:0]  color;
+    logic [31:0] owns [2];
+    int          own_choices;
+    given = record_word(record, 0)[22:16];
+    if (!derive_classes || given[6:4] < CLASS_INTRA || given[6:4] > CLASS_UNKNOWN)
+      return verdict == given;
+    color       = record_word(record, 0)[5:0];
+    owns[0]     = config_value[1];
+    owns[1]     = own_open ? own_pending : config_alt[1];
+    own_choices = (own_open || config_alt_on[1]) ? 2 : 1;
+    for (int o = 0; o < own_choices; o++) begin
+      bit valid;
+      valid = valid_bits[color];
+      if (verdict == classify(record, owns[o], config_value[2], table_word[color], valid))
+        return 1'b1;
+      if (valid_unsure[color] &&
+          verdict == classify(record, owns[o], config_value[2], table_word[color], !valid))
+        return 1'b1;
+      if (table_open[color] &&
+          verdict == classify(record, owns[o], config_value[2], table_pending[color], 1'b1))
+        return 1'b1;
+      if (table_alt_on[color] &&
+          verdict == classify(record, owns[o], config_value[2], table_alt[color], 1'b1))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // ===========================================================================
+  // Reset, stream and cascade drivers
+  // ===========================================================================
+
+  int main_reset_request = 0;
+  int refused_beats      = 0;
+  int moved_beats        = 0;
+  int first_commands     = 0;
+  bit main_low           = 1'b1;
+  int main_rise_at       = 1 << 30;
+  int main_release_at    = 1 << 30;
+  int main_last_change   = 0;
+  bit main_active        = 1'b0;
+  bit main_first_pending = 1'b0;
+  bit first_command_on   = 1'b0;
+  bit readback_on        = 1'b0;
+
+  int ring_reset_request = 0;
+
+  // Case playback
+  bit play_on     = 1'b0;
+  int case_base   = 0;
+  int beat_next   = 0;
+  int event_next  = 0;
+  bit beat_moved  = 1'b0;
+  int lo_guard    = 320;
+  bit lo_blocked  = 1'b1;
+
+  // Directed beats {valid, subchannel, data}, one entry a cycle, when no case plays
+  logic [130:0] directed_beats [$];
+
+  // Cascade input pattern: 0 random every cycle, 1 held, 2 walking one, 3 walking zero
+  int           casc_mode = 0;
+  logic [127:0] casc_held = '0;
+
+  logic [127:0] casc_history    [64];
+  merge_t       merge_history   [64];
+  bit           tready_history  [64];
+  bit           real_history    [64];
+
+  function automatic logic [127:0] random_record();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic void play_events(int now);
+    while (event_next < event_total && event_cycle(event_next) <= now) begin
+      logic [7:0]  kind;
+      logic [23:0] argument;
+      if (event_cycle(event_next) < now)
+        fail($sformatf("event %0d at cycle %0d was missed", event_next, event_cycle(event_next)));
+      kind     = event_mem[event_next][31:24];
+      argument = event_mem[event_next][23:0];
+      case (kind)
+        8'd1: main_reset_request = int'(argument);
+        8'd2: ring_reset_request = int'(argument);
+        8'd3: begin
+          if (int'(argument) >= group_total)
+            fail($sformatf("event names ring group %0d of %0d", argument, group_total));
+          queue_group(int'(argument));
+        end
+        default: fail($sformatf("unknown event type %0d", kind));
+      endcase
+      event_next++;
+    end
+  endfunction
+
+  always @(negedge clk) begin : drive_main
+    int c;
+    int now;
+    c   = clk_count;
+    now = c - case_base;
+
+    if (play_on)
+      play_events(now);
+
+    // Main reset pin, and the synchronizer's release two edges after it rises
+    if (main_reset_request > 0) begin
+      rst_n              = 1'b0;
+      if (!main_low || c >= main_release_at)
+        main_last_change = c;
+      main_low           = 1'b1;
+      main_rise_at       = c + main_reset_request;
+      main_reset_request = 0;
+      clear_main_state();
+    end else if (main_low && c >= main_rise_at) begin
+      rst_n           = 1'b1;
+      main_low        = 1'b0;
+      main_release_at = c + 2;
+    end
+    main_active = !main_low && c >= main_release_at;
+    if (!main_low && c == main_release_at) begin
+      main_last_change = c;
+      if (first_command_on)
+        main_first_pending = 1'b1;
+      if (readback_on)
+        queue_readback();
+    end
+
+    // Sample stream: every beat offered in reset must be refused
+    s_axis_tvalid    = 1'b0;
+    real_history[c & 63] = 1'b0;
+    if (!main_active) begin
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata  = random_record();
+      s_axis_tuser  = 2'($urandom);
+      refused_beats += int'(play_on);
+      if (play_on) begin
+        while (beat_next < beat_total && beat_cycle(beat_next) <= now)
+          beat_next++;
+        beat_moved = 1'b1;
+      end
+    end else if (play_on && beat_next < beat_total) begin
+      if (beat_moved || beat_cycle(beat_next) == now) begin
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata  = beat_mem[beat_next][127:0];
+        s_axis_tuser  = beat_mem[beat_next][129:128];
+        real_history[c & 63] = 1'b1;
+        moved_beats += int'(beat_moved);
+        beat_next++;
+        beat_moved = 1'b0;
+      end else if (beat_cycle(beat_next) < now) begin
+        fail($sformatf("beat %0d at cycle %0d was missed", beat_next, beat_cycle(beat_next)));
+      end
+    end else if (!play_on && directed_beats.size() > 0) begin
+      logic [130:0] beat;
+      beat          = directed_beats.pop_front();
+      s_axis_tvalid = beat[130];
+      s_axis_tdata  = beat[127:0];
+      s_axis_tuser  = beat[129:128];
+      real_history[c & 63] = beat[130];
+    end
+    if (play_on && beat_next >= beat_total)
+      beat_moved = 1'b0;
+    tready_history[c & 63] = main_active;
+
+    // Cascade input
+    case (casc_mode)
+      0:       casc_in = random_record();
+      2:       casc_in = 128'd1 << (c & 127);
+      3:       casc_in = ~(128'd1 << (c & 127));
+      default: casc_in = casc_held;
+    endcase
+    casc_history[c & 63] = casc_in;
+    merge_history[c & 63].active    = main_active;
+    merge_history[c & 63].open      = own_open || config_alt_on[1];
+    merge_history[c & 63].on_a      = config_value[1][16];
+    merge_history[c & 63].segment_a = config_value[1][9:8];
+    merge_history[c & 63].on_b      = own_open ? own_pending[16]  : config_alt[1][16];
+    merge_history[c & 63].segment_b = own_open ? own_pending[9:8] : config_alt[1][9:8];
+
+    // Low-priority ring reads keep out of the way of reset and file groups
+    lo_blocked = !main_active || main_first_pending || ring_reset_request > 0 ||
+                 (play_on && event_next < event_total && event_cycle(event_next) - now < lo_guard);
+  end
+
+  // ===========================================================================
+  // Stream and cascade monitors
+  // ===========================================================================
+
+  bit cascade_on = 1'b0;
+
+  // Marker timing for the cascade latency figure
+  bit           marker_armed = 1'b0;
+  int           marker_cycle = 0;
+  logic [127:0] marker_value = '0;
+  logic [127:0] marker_mask  = '0;
+
+  function automatic void take_beat(int k);
+    int  j;
+    real now_ns;
+    j      = int'(s_axis_tuser);
+    now_ns = $realtime;
+    if (!real_history[k & 63])
+      fail($sformatf("beat accepted in cycle %0d while the main reset was active", k - case_base));
+    if (beats_accepted[j] == 0)
+      beats_first_ns[j] = now_ns;
+    beats_last_ns[j] = now_ns;
+    beats_accepted[j]++;
+    if (traffic_first_ns < 0.0)
+      traffic_first_ns = now_ns;
+    traffic_last_ns = now_ns;
+    samples_in_window[j]++;
+  endfunction
+
+  function automatic bit info_stable(int j);
+    if (record_next[j] >= record_count[j])
+      return 1'b1;
+    return samples_in_window[j] < int'(record_word(record_of[j][record_next[j]], 1)[15:0]);
+  endfunction
+
+  always @(posedge clk) begin : watch_main
+    int k;
+    k = clk_count;
+    if (k >= 4) begin
+      if (s_axis_tready !== tready_history[k & 63])
+        fail($sformatf("s_axis_tready is %b in cycle %0d, expected %b (rst_n %b)",
+                       s_axis_tready, k - case_base, tready_history[k & 63], rst_n));
+      if (s_axis_tvalid && s_axis_tready)
+        take_beat(k);
+    end
+    if (cascade_on && k >= 8)
+      check_cascade(k);
+  end
+
+  // A verdict byte that is not the one held: a new verdict, or a fault
+  function automatic void check_own_byte(int j, int k, logic [7:0] seen, logic [7:0] passed, bit certain);
+    int record;
+    if (seen == verdict_byte[j])
+      return;
+    if (!certain && seen == passed)
+      return;
+    if (seen[7] == verdict_byte[j][7])
+      fail($sformatf("subchannel %0d verdict byte changed from %02h to %02h without its toggle in cycle %0d",
+                     j, verdict_byte[j], seen, k - case_base));
+    if (record_next[j] >= record_count[j])
+      fail($sformatf("subchannel %0d unexpected verdict %02h in cycle %0d", j, seen, k - case_base));
+    record = record_of[j][record_next[j]];
+    if (!verdict_allowed(record, seen[6:0]))
+      fail($sformatf("subchannel %0d verdict %0d (n_ref %0d) is %02h in cycle %0d, expected %02h",
+                     j, record_next[j], record_word(record, 1)[15:0], seen[6:0], k - case_base,
+                     record_word(record, 0)[22:16]));
+    take_verdict(j, k, seen, record);
+  endfunction
+
+  function automatic void take_verdict(int j, int k, logic [7:0] seen, int record);
+    logic [31:0] w5;
+    logic [5:0]  color;
+    verdict_byte[j]  = seen;
+    verdict_cycle[j] = k;
+    verdict_serial[j]++;
+    record_next[j]++;
+    if (seen[6:4] == CLASS_UNKNOWN)
+      unknown_seen++;
+    last_info[j] = info_word(seen[6:0], record_word(record, 0)[15:8], record_word(record, 0)[7:0]);
+    info_value[j][0] = {16'd0, record_word(record, 1)[15:0]};
+    info_value[j][1] = {12'd0, record_word(record, 2)[19:0]};
+    info_value[j][2] = {12'd0, record_word(record, 3)[19:0]};
+    info_value[j][3] = {12'd0, record_word(record, 4)[19:0]};
+    info_known[j][0] = 1'b1;
+    info_known[j][1] = 1'b1;
+    info_known[j][2] = record_word(record, 3) != 32'hFFFF_FFFF;
+    info_known[j][3] = record_word(record, 4) != 32'hFFFF_FFFF;
+
+    w5 = record_word(record, 5);
+    if (w5 != 32'hFFFF_FFFF && merge_since[j] >= 0 && merge_since[j] <= int'(w5) + case_base) begin
+      latency_count++;
+      if (k - case_base - int'(w5) > latency_max)
+        latency_max = k - case_base - int'(w5);
+    end
+
+    // Hit counts follow the OBSS decisions
+    color = record_word(record, 0)[5:0];
+    if (seen[6:4] == CLASS_SR_ALLOWED || seen[6:4] == CLASS_SR_BLOCKED) begin
+      if (table_open[color] || table_alt_on[color])
+        table_known[color] = 1'b0;
+      else if (table_word[color][27:9] != '1)
+        table_word[color][27:9] = table_word[color][27:9] + 1'b1;
+    end
+
+    queue_verdict_reads(j, record);
+  endfunction
+
+  function automatic void check_cascade(int k);
+    logic [127:0] seen;
+    logic [127:0] passed;
+    merge_t       merge;
+    int           own_a [4];
+    int           own_b [4];
+    seen   = casc_out;
+    passed = casc_history[(k - 2) & 63];
+    merge  = merge_history[(k - 1) & 63];
+
+    // The own bytes clear while the synchronized reset holds
+    foreach (own_a[j]) begin
+      if (!merge.active)
+        verdict_byte[j] = '0;
+      own_a[j] = (merge.active && merge.on_a) ? 4 * merge.segment_a + j : -1;
+      own_b[j] = (merge.active && merge.open && merge.on_b) ? 4 * merge.segment_b + j : -2;
+      if (!merge.open)
+        own_b[j] = own_a[j];
+    end
+
+    for (int b = 0; b < 16; b++) begin
+      int owner;
+      bit certain;
+      owner   = -1;
+      certain = 1'b0;
+      foreach (own_a[j])
+        if (own_a[j] == b || own_b[j] == b) begin
+          owner   = j;
+          certain = own_a[j] == b && own_b[j] == b;
+        end
+      if (owner < 0) begin
+        if (seen[8*b +: 8] !== passed[8*b +: 8])
+          fail($sformatf("casc_out byte %0d is %02h in cycle %0d, casc_in two cycles earlier was %02h",
+                         b, seen[8*b +: 8], k - case_base, passed[8*b +: 8]));
+      end else begin
+        check_own_byte(owner, k, seen[8*b +: 8], passed[8*b +: 8], certain);
+      end
+    end
+
+    // Continuous ownership since a cycle, for the latency figure and deadline
+    foreach (own_a[j]) begin
+      bit held;
+      held = own_a[j] >= 0 && own_a[j] == own_b[j];
+      if (!held)
+        merge_since[j] = -1;
+      else if (merge_since[j] < 0)
+        merge_since[j] = k;
+      if (held && record_next[j] < record_count[j]) begin
+        logic [31:0] w5;
+        w5 = record_word(record_of[j][record_next[j]], 5);
+        if (w5 != 32'hFFFF_FFFF && merge_since[j] <= int'(w5) + case_base &&
+            k - case_base > int'(w5) + VERDICT_LIMIT)
+          fail($sformatf("subchannel %0d verdict %0d not on casc_out %0d cycles after its symbol end (cycle %0d)",
+                         j, record_next[j], VERDICT_LIMIT, w5));
+      end
+    end
+
+    if (marker_armed && (seen & marker_mask) == (marker_value & marker_mask)) begin
+      marker_armed = 1'b0;
+      if (k - marker_cycle > cascade_latency_max)
+        cascade_latency_max = k - marker_cycle;
+    end
+  endfunction
+
+  // ===========================================================================
+  // Ring driver
+  // ===========================================================================
+
+  frame_t ring_hi [$];
+  frame_t ring_lo [$];
+  frame_t ring_flight [$];
+  frame_t tx_frame;
+  int     tx_index     = 0;
+  int     tx_idle      = RING_GAP;
+  int     frame_serial = 0;
+  int     ring_rise_at = 1 << 30;
+  int     ring_first_at = -1;
+  int     ring_reset_cycle  = -1;
+  int     ring_reset_length = 0;
+  bit     ring_low     = 1'b1;
+  bit     ring_check_on = 1'b0;
+
+  // Start a chosen frame in a chosen ring cycle, for the race sweeps
+  bit     timed_armed  = 1'b0;
+  int     timed_cycle  = 0;
+  int     timed_clk    = 0;
+  frame_t timed_frame;
+
+  logic [2:0]  frame_status [MAX_FRAMES];
+  logic [31:0] frame_reply  [MAX_FRAMES];
+
+  function automatic frame_t new_frame(logic [7:0] hop, logic [3:0] control, logic [7:0] address,
+                                       logic [31:0] data, logic [1:0] purpose);
+    frame_t f;
+    f             = '0;
+    f.hop         = hop;
+    f.control     = {4'(frame_serial), control};
+    f.address     = address;
+    f.data        = data;
+    f.purpose     = purpose;
+    f.expect_mask = '0;
+    f.id          = 32'(frame_serial);
+    if (frame_serial >= MAX_FRAMES)
+      fail("more ring frames than the bench can track");
+    frame_status[frame_serial] = FRAME_PENDING;
+    frame_reply[frame_serial]  = '0;
+    frame_serial++;
+    return f;
+  endfunction
+
+  function automatic bit frame_executes(frame_t f);
+    return f.hop == 0 && f.control[3:2] == 2'b00;
+  endfunction
+
+  function automatic frame_t first_command_frame(logic [7:0] fallback);
+    for (int a = 1; a <= 4; a++)
+      if (config_alt_on[a])
+        return new_frame(0, {2'b00, CMD_REG_READ}, 8'(a), '0, USE_PLAIN);
+    return new_frame(0, {2'b00, CMD_REG_READ}, fallback, '0, USE_PLAIN);
+  endfunction
+
+  function automatic void start_frame(frame_t f, int r);
+    f.in_ring = 32'(r);
+    f.in_clk  = 32'(clk_count);
+    ring_flight.push_back(f);
+    tx_frame      = f;
+    tx_index      = 1;
+    tx_idle       = 0;
+    ring_in_valid = 1'b1;
+    ring_in_data  = f.hop;
+    if (frame_executes(f) && f.control[1:0] == CMD_REG_WRITE && f.address == REG_OWN) begin
+      own_open    = 1'b1;
+      own_pending = f.data & config_mask[1];
+    end
+    if (frame_executes(f) && f.control[1:0] == CMD_TABLE_WRITE) begin
+      table_open[f.address[5:0]]    = 1'b1;
+      table_pending[f.address[5:0]] = f.data[27:0];
+    end
+  endfunction
+
+  function automatic logic [7:0] frame_byte(frame_t f, int index);
+    case (index)
+      0:       return f.hop;
+      1:       return f.control;
+      2:       return f.address;
+      default: return f.data[8 * (index - 3) +: 8];
+    endcase
+  endfunction
+
+  always @(negedge ring_clk) begin : drive_ring
+    int r;
+    r = ring_count;
+
+    // Ring reset pin
+    if (r == ring_reset_cycle) begin
+      ring_reset_request = ring_reset_length;
+      ring_reset_cycle   = -1;
+    end
+    if (ring_reset_request > 0 && !ring_low) begin
+      ring_rst_n         = 1'b0;
+      ring_low           = 1'b1;
+      ring_rise_at       = r + ring_reset_request;
+      ring_reset_request = 0;
+      lose_ring_frames();
+    end else if (ring_low && r >= ring_rise_at) begin
+      ring_rst_n    = 1'b1;
+      ring_low      = 1'b0;
+      ring_first_at = first_command_on ? r + 2 : -1;
+      tx_idle       = first_command_on ? RING_GAP : 0;
+    end
+
+    ring_in_valid = 1'b0;
+    ring_in_data  = 8'($urandom);
+    if (ring_low) begin
+      tx_index = 0;
+    end else if (tx_index > 0) begin
+      ring_in_valid = 1'b1;
+      ring_in_data  = frame_byte(tx_frame, tx_index);
+      tx_index      = tx_index == 6 ? 0 : tx_index + 1;
+    end else if (ring_first_at > r) begin
+      tx_idle++;
+    end else if (r == ring_first_at || main_first_pending) begin
+      // The first cycle after either reset carries a command
+      if (tx_idle < RING_GAP)
+        fail($sformatf("ring busy in the first cycle after a reset (%0d idle cycles)", tx_idle));
+      if (ring_hi.size() > 0)
+        start_frame(ring_hi.pop_front(), r);
+      else
+        start_frame(first_command_frame(main_first_pending ? REG_OWN : REG_ID), r);
+      main_first_pending = 1'b0;
+      ring_first_at      = -1;
+      first_commands++;
+    end else if (timed_armed && r == timed_cycle) begin
+      if (tx_idle < RING_GAP)
+        fail("ring busy at a timed frame");
+      start_frame(timed_frame, r);
+      timed_clk   = clk_count;
+      timed_armed = 1'b0;
+    end else if (tx_idle >= RING_GAP && !(timed_armed && timed_cycle - r < 7 + RING_GAP + 1) &&
+                 ring_hi.size() > 0) begin
+      start_frame(ring_hi.pop_front(), r);
+    end else if (tx_idle >= RING_GAP && !(timed_armed && timed_cycle - r < 7 + RING_GAP + 1) &&
+                 !lo_blocked && ring_lo.size() > 0) begin
+      start_frame(ring_lo.pop_front(), r);
+    end else begin
+      tx_idle++;
+    end
+  end
+
+  // ===========================================================================
+  // Ring monitor
+  // ===========================================================================
+
+  logic [7:0] rx_bytes [7];
+  int         rx_index = 0;
+
+  always @(posedge ring_clk) begin : watch_ring
+    int r;
+    r = ring_count;
+    if (!ring_check_on) begin
+      rx_index = 0;
+    end else if (ring_rst_n !== 1'b1) begin
+      if (ring_out_valid !== 1'b0)
+        fail($sformatf("ring_out_valid high in ring cycle %0d with ring_rst_n low", r));
+      rx_index = 0;
+    end else if (ring_out_valid === 1'b1) begin
+      if (rx_index == 0) begin
+        if (ring_flight.size() == 0)
+          fail($sformatf("frame on ring_out in ring cycle %0d that was never sent", r));
+        if (r != int'(ring_flight[0].in_ring) + RING_LATENCY)
+          fail($sformatf("frame %0d left %0d ring cycles after it arrived, expected %0d",
+                         ring_flight[0].id, r - int'(ring_flight[0].in_ring), RING_LATENCY));
+      end
+      rx_bytes[rx_index] = ring_out_data;
+      rx_index++;
+      if (rx_index == 7) begin
+        rx_index = 0;
+        finish_frame(ring_flight.pop_front());
+      end
+    end else begin
+      if (ring_out_valid !== 1'b0)
+        fail($sformatf("ring_out_valid unknown in ring cycle %0d", r));
+      if (rx_index != 0)
+        fail($sformatf("frame on ring_out cut short after %0d bytes", rx_index));
+      if (ring_flight.size() > 0 && r > int'(ring_flight[0].in_ring) + RING_LATENCY)
+        fail($sformatf("frame %0d never left on ring_out", ring_flight[0].id));
+    end
+  end
+
+  // A ring reset loses every frame between its first byte and its reply
+  function automatic void lose_ring_frames();
+    while (ring_flight.size() > 0) begin
+      frame_t f;
+      f = ring_flight.pop_front();
+      frame_status[f.id] = FRAME_LOST;
+      if (frame_executes(f) && f.control[1:0] == CMD_REG_WRITE)
+        write_unsure(f);
+      if (frame_executes(f) && f.control[1:0] == CMD_TABLE_WRITE)
+        table_unsure(f);
+    end
+    tx_index = 0;
+    rx_index = 0;
+  endfunction
+
+  // A write that may or may not have taken effect
+  function automatic void write_unsure(frame_t f);
+    int a;
+    a = int'(f.address);
+    if (f.address == REG_OWN)
+      own_open = 1'b0;
+    if (a >= 1 && a <= 3) begin
+      config_alt[a]    = f.data & config_mask[a];
+      config_alt_on[a] = config_alt[a] != config_value[a];
+    end
+    if (a == 4) begin
+      config_alt[4]    = config_value[4] & ~f.data;
+      config_alt_on[4] = config_alt[4] != config_value[4];
+    end
+  endfunction
+
+  function automatic void table_unsure(frame_t f);
+    int c;
+    c = int'(f.address[5:0]);
+    table_open[c] = 1'b0;
+    if (table_known[c]) begin
+      table_alt[c]    = f.data[27:0];
+      table_alt_on[c] = table_alt[c] != table_word[c];
+    end
+    if (!valid_bits[c])
+      valid_unsure[c] = 1'b1;
+  endfunction
+
+  function automatic void write_applied(frame_t f);
+    int a;
+    a = int'(f.address);
+    if (f.address == REG_OWN)
+      own_open = 1'b0;
+    if (a >= 1 && a <= 3) begin
+      config_value[a]  = f.data & config_mask[a];
+      config_alt_on[a] = 1'b0;
+    end
+    if (a == 4) begin
+      config_value[4]  = config_value[4] & ~f.data;
+      config_alt_on[4] = 1'b0;
+    end
+  endfunction
+
+  function automatic void table_applied(frame_t f);
+    int c;
+    c = int'(f.address[5:0]);
+    table_open[c]   = 1'b0;
+    table_word[c]   = f.data[27:0];
+    table_known[c]  = 1'b1;
+    table_alt_on[c] = 1'b0;
+    valid_bits[c]   = 1'b1;
+    valid_unsure[c] = 1'b0;
+  endfunction
+
+  function automatic void frame_closed(frame_t f);
+    if (frame_executes(f) && f.control[1:0] == CMD_REG_WRITE && f.address == REG_OWN)
+      own_open = 1'b0;
+    if (frame_executes(f) && f.control[1:0] == CMD_TABLE_WRITE)
+      table_open[f.address[5:0]] = 1'b0;
+  endfunction
+
+  // A read settles a write whose fate was open on whichever value it shows
+  int cut_kept = 0;
+  int cut_lost = 0;
+
+  function automatic bit settle_config(int a, logic [31:0] seen);
+    if (seen == config_value[a]) begin
+      cut_lost += int'(config_alt_on[a]);
+      config_alt_on[a] = 1'b0;
+      return 1'b1;
+    end
+    if (config_alt_on[a] && seen == config_alt[a]) begin
+      cut_kept++;
+      config_value[a]  = config_alt[a];
+      config_alt_on[a] = 1'b0;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit settle_table(int c, logic [27:0] seen);
+    if (seen == table_word[c]) begin
+      cut_lost += int'(table_alt_on[c]);
+      table_alt_on[c] = 1'b0;
+      return 1'b1;
+    end
+    if (table_alt_on[c] && seen == table_alt[c]) begin
+      cut_kept++;
+      table_word[c]   = table_alt[c];
+      table_alt_on[c] = 1'b0;
+      valid_bits[c]   = 1'b1;
+      valid_unsure[c] = 1'b0;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void check_register(frame_t f, logic [31:0] seen);
+    int         a;
+    int         j;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    a        = int'(f.address);
+    j        = a & 3;
+    expected = '0;
+    mask     = '1;
+    if (a == 0) begin
+      expected = ID_VALUE;
+    end else if (a >= 1 && a <= 4) begin
+      if (!settle_config(a, seen))
+        fail($sformatf("register %02h reads %08h, expected %08h%s", a, seen, config_value[a],
+                       config_alt_on[a] ? $sformatf(" or %08h", config_alt[a]) : ""));
+      return;
+    end else if (a == 5 || a == 6) begin
+      expected = a == 5 ? valid_bits[31:0] : valid_bits[63:32];
+      mask     = ~(a == 5 ? valid_unsure[31:0] : valid_unsure[63:32]);
+      if (a == 5) begin
+        valid_bits[31:0]   = seen;
+        valid_unsure[31:0] = '0;
+      end else begin
+        valid_bits[63:32]   = seen;
+        valid_unsure[63:32] = '0;
+      end
+    end else if (a >= 8'h10 && a <= 8'h13) begin
+      expected = last_info[j];
+    end else if (a >= 8'h14 && a <= 8'h23) begin
+      if (!info_known[j][(a - 'h14) >> 2] || !info_stable(j))
+        return;
+      expected = info_value[j][(a - 'h14) >> 2];
+    end
+    if ((seen & mask) != (expected & mask))
+      fail($sformatf("register %02h reads %08h, expected %08h", a, seen, expected));
+  endfunction
+
+  function automatic void check_table(frame_t f, logic [31:0] seen);
+    int c;
+    c = int'(f.address[5:0]);
+    if (table_known[c] && !settle_table(c, seen[27:0]))
+      fail($sformatf("color %0d table word is %07h, expected %07h%s", c, seen[27:0], table_word[c],
+                     table_alt_on[c] ? $sformatf(" or %07h", table_alt[c]) : ""));
+  endfunction
+
+  function automatic void finish_frame(frame_t f);
+    logic [7:0]  hop;
+    logic [7:0]  control;
+    logic [7:0]  address;
+    logic [31:0] data;
+    bit          mixed;
+    logic [2:0]  status;
+    hop     = rx_bytes[0];
+    control = rx_bytes[1];
+    address = rx_bytes[2];
+    data    = {rx_bytes[6], rx_bytes[5], rx_bytes[4], rx_bytes[3]};
+
+    if (hop != f.hop - 8'd1)
+      fail($sformatf("frame %0d left with HOP %02h, expected %02h", f.id, hop, f.hop - 8'd1));
+    if (address != f.address || control[7:4] != f.control[7:4] || control[1:0] != f.control[1:0])
+      fail($sformatf("frame %0d left as %02h %02h, sent %02h %02h", f.id, control, address,
+                     f.control, f.address));
+
+    if (!frame_executes(f)) begin
+      if (control != f.control || data != f.data)
+        fail($sformatf("frame %0d for another instance left changed: %02h %08h, sent %02h %08h",
+                       f.id, control, data, f.control, f.data));
+      status = FRAME_PASSED;
+    end else begin
+      mixed = main_last_change >= int'(f.in_clk);
+      if (control[2] == control[3])
+        fail($sformatf("frame %0d left with DONE %b and NACK %b", f.id, control[2], control[3]));
+      if (!mixed && control[3] && main_active)
+        fail($sformatf("frame %0d refused with NACK while the main domain ran", f.id));
+      if (!mixed && control[2] && !main_active)
+        fail($sformatf("frame %0d executed while the main domain was in reset", f.id));
+      if (control[3]) begin
+        if (data != f.data)
+          fail($sformatf("frame %0d refused but its data changed to %08h", f.id, data));
+        frame_closed(f);
+        status = FRAME_NACK;
+      end else begin
+        status = FRAME_DONE;
+        case (f.control[1:0])
+          CMD_REG_WRITE, CMD_TABLE_WRITE: begin
+            if (data != f.data)
+              fail($sformatf("write frame %0d left with data %08h, sent %08h", f.id, data, f.data));
+            if (f.control[1:0] == CMD_TABLE_WRITE) begin
+              if (mixed) begin
+                table_applied(f);
+                valid_unsure[f.address[5:0]] = 1'b1;
+              end else begin
+                table_applied(f);
+              end
+            end else if (mixed) begin
+              write_unsure(f);
+            end else begin
+              write_applied(f);
+            end
+          end
+          default: begin
+            if (f.purpose == USE_VERDICT && !mixed) begin
+              if (verdict_serial[f.subchannel] != int'(f.serial))
+                fail($sformatf("register %02h read too late, a newer verdict had come", f.address));
+              if ((data & f.expect_mask) != (f.expect_data & f.expect_mask))
+                fail($sformatf("register %02h after verdict %0d of subchannel %0d reads %08h, expected %08h",
+                               f.address, f.serial - 1, f.subchannel, data, f.expect_data));
+            end else if (f.purpose == USE_PLAIN && !mixed) begin
+              if (f.control[1:0] == CMD_REG_READ)
+                check_register(f, data);
+              else
+                check_table(f, data);
+            end
+          end
+        endcase
+      end
+    end
+    frame_reply[f.id]  = data;
+    frame_status[f.id] = status;
+  endfunction
+
+  // ===========================================================================
+  // Ring commands
+  // ===========================================================================
+
+  function automatic void queue_group(int group);
+    for (int i = 0; i < group_size[group]; i++) begin
+      logic [47:0] word;
+      word = ring_mem[group_first[group] + i];
+      if (word[47:42] != 0)
+        fail($sformatf("ring group %0d line %0d has command %02h", group, i, word[47:40]));
+      ring_hi.push_back(new_frame(0, {2'b00, word[41:40]}, word[39:32], word[31:0], USE_PLAIN));
+    end
+  endfunction
+
+  function automatic void queue_verdict_reads(int j, int record);
+    logic [7:0]  base  [5];
+    logic [31:0] value [5];
+    base  = '{REG_LAST_INFO, REG_TIMING, REG_CFO, REG_EXTRA1, REG_EXTRA2};
+    value[0] = last_info[j];
+    value[1] = {16'd0, record_word(record, 1)[15:0]};
+    value[2] = {12'd0, record_word(record, 2)[19:0]};
+    value[3] = {12'd0, record_word(record, 3)[19:0]};
+    value[4] = {12'd0, record_word(record, 4)[19:0]};
+    for (int i = 0; i < 5; i++) begin
+      frame_t f;
+      if (i >= 3 && record_word(record, i) == 32'hFFFF_FFFF)
+        continue;
+      f             = new_frame(0, {2'b00, CMD_REG_READ}, base[i] + 8'(j), '0, USE_VERDICT);
+      f.expect_data = value[i];
+      f.expect_mask = '1;
+      f.subchannel  = 2'(j);
+      f.serial      = 32'(verdict_serial[j]);
+      ring_lo.push_back(f);
+    end
+  endfunction
+
+  // Every register after a main reset, the ones written soonest by a case last
+  function automatic void queue_readback();
+    for (int a = 'h14; a <= 'h23; a++)
+      ring_lo.push_back(new_frame(0, {2'b00, CMD_REG_READ}, 8'(a), '0, USE_PLAIN));
+    for (int a = 'h10; a <= 'h13; a++)
+      ring_lo.push_back(new_frame(0, {2'b00, CMD_REG_READ}, 8'(a), '0, USE_PLAIN));
+    for (int a = 0; a <= 6; a++)
+      ring_lo.push_back(new_frame(0, {2'b00, CMD_REG_READ}, 8'(a), '0, USE_PLAIN));
+  endfunction
+
+  task automatic wait_frame(int id);
+    while (frame_status[id] == FRAME_PENDING)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic ring_idle();
+    while (ring_hi.size() > 0 || ring_lo.size() > 0 || ring_flight.size() > 0 || timed_armed ||
+           main_first_pending || ring_first_at >= 0)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic send(frame_t f, output logic [2:0] status, output logic [31:0] reply);
+    ring_hi.push_back(f);
+    wait_frame(int'(f.id));
+    status = frame_status[f.id];
+    reply  = frame_reply[f.id];
+  endtask
+
+  task automatic command(logic [1:0] kind, logic [7:0] address, logic [31:0] data,
+                         logic [2:0] expected, output logic [31:0] reply);
+    logic [2:0] status;
+    send(new_frame(0, {2'b00, kind}, address, data, USE_PLAIN), status, reply);
+    if (status != expected)
+      fail($sformatf("command %0d to %02h ended with status %0d, expected %0d", kind, address,
+                     status, expected));
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] data);
+    logic [31:0] reply;
+    command(CMD_REG_WRITE, address, data, FRAME_DONE, reply);
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [31:0] reply);
+    command(CMD_REG_READ, address, '0, FRAME_DONE, reply);
+  endtask
+
+  task automatic check_register_read(logic [7:0] address);
+    logic [31:0] reply;
+    command(CMD_REG_READ, address, '0, FRAME_DONE, reply);
+  endtask
+
+  task automatic write_table(logic [5:0] color, logic [27:0] word);
+    logic [31:0] reply;
+    command(CMD_TABLE_WRITE, {2'b00, color}, {4'd0, word}, FRAME_DONE, reply);
+  endtask
+
+  task automatic read_table(logic [5:0] color, output logic [31:0] reply);
+    logic [2:0] status;
+    send(new_frame(0, {2'b00, CMD_TABLE_READ}, {2'b00, color}, '0, USE_CAPTURE), status, reply);
+    if (status != FRAME_DONE)
+      fail($sformatf("table read of color %0d ended with status %0d", color, status));
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, string what);
+    logic [31:0] reply;
+    read_register(address, reply);
+    if (reply != expected)
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, reply, expected));
+  endtask
+
+  // ===========================================================================
+  // Bring-up and case playback
+  // ===========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic main_reset(int cycles);
+    @(posedge clk);
+    main_reset_request = cycles;
+    while (main_reset_request > 0 || !main_active)
+      @(posedge clk);
+  endtask
+
+  task automatic ring_reset(int cycles);
+    @(posedge ring_clk);
+    ring_reset_request = cycles;
+    while (ring_reset_request > 0 || ring_low)
+      @(posedge ring_clk);
+  endtask
+
+  // Both resets from time zero, the ring first, then a command in the first
+  // cycle after each
+  task automatic bring_up();
+    wait_cycles(8);
+    ring_check_on      = 1'b1;
+    cascade_on         = 1'b1;
+    first_command_on   = 1'b1;
+    @(negedge ring_clk);
+    ring_rise_at       = ring_count + 1;
+    wait_ring_cycles(4);
+    ring_idle();
+    main_rise_at       = clk_count + 4;
+    wait_cycles(8);
+    while (!main_active)
+      @(negedge clk);
+    wait_cycles(2);
+    ring_idle();
+  endtask
+
+  task automatic start_case(string name);
+    lo_guard = int'(23.0 * 10.0 / period_ns) + 48;
+    for (int i = 0; i < group_size[0]; i++) begin
+      logic [47:0] word;
+      logic [2:0]  status;
+      logic [31:0] reply;
+      word = ring_mem[group_first[0] + i];
+      if (word[47:42] != 0)
+        fail($sformatf("ring group 0 line %0d has command %02h", i, word[47:40]));
+      send(new_frame(0, {2'b00, word[41:40]}, word[39:32], word[31:0], USE_PLAIN), status, reply);
+      if (status != FRAME_DONE)
+        fail($sformatf("ring group 0 command %0d ended with status %0d", i, status));
+    end
+    @(posedge clk);
+    #0.05;
+    case_base  = clk_count;
+    beat_next  = 0;
+    event_next = 0;
+    beat_moved = 1'b0;
+    play_on    = 1'b1;
+    if (beat_total > 0)
+      watchdog_ns = $realtime + (beat_cycle(beat_total - 1) + 60000) * period_ns + 4.0e5;
+    else
+      watchdog_ns = $realtime + 4.0e5;
+  endtask
+
+  function automatic bit case_finished();
+    if (beat_next < beat_total || event_next < event_total)
+      return 1'b0;
+    for (int j = 0; j < 4; j++)
+      if (record_next[j] < record_count[j])
+        return 1'b0;
+    return ring_hi.size() == 0 && ring_lo.size() == 0 && ring_flight.size() == 0;
+  endfunction
+
+  task automatic finish_case(string name);
+    int last_cycle;
+    last_cycle = beat_total > 0 ? beat_cycle(beat_total - 1) : 0;
+    while (!case_finished()) begin
+      @(posedge clk);
+      if (clk_count - case_base > last_cycle + 4 * VERDICT_LIMIT && beat_next >= beat_total &&
+          event_next >= event_total)
+        for (int j = 0; j < 4; j++)
+          if (record_next[j] < record_count[j])
+            fail($sformatf("subchannel %0d verdict %0d (n_ref %0d) never came", j, record_next[j],
+                           record_word(record_of[j][record_next[j]], 1)[15:0]));
+    end
+    play_on = 1'b0;
+    check_register_read(REG_STATUS);
+    check_register_read(REG_VALID_LO);
+    check_register_read(REG_VALID_HI);
+    if (table_given)
+      check_final_table(name);
+  endtask
+
+  task automatic check_final_table(string name);
+    logic [31:0] valid_lo;
+    logic [31:0] valid_hi;
+    logic [63:0] valid;
+    read_register(REG_VALID_LO, valid_lo);
+    read_register(REG_VALID_HI, valid_hi);
+    valid = {valid_hi, valid_lo};
+    for (int c = 0; c < 64; c++) begin
+      logic [31:0] reply;
+      if (table_mem[c] == 32'hFFFF_FFFF)
+        continue;
+      if (valid[c] != table_mem[c][28])
+        fail($sformatf("%s: color %0d valid bit is %b, the case expects %b", name, c, valid[c],
+                       table_mem[c][28]));
+      read_table(6'(c), reply);
+      if (reply[27:0] != table_mem[c][27:0])
+        fail($sformatf("%s: color %0d table word is %07h, the case expects %07h", name, c,
+                       reply[27:0], table_mem[c][27:0]));
+    end
+  endtask
+
+  // Hold casc_in, change it, and time the change through to casc_out
+  task automatic measure_cascade();
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [127:0] mask;
+      mask = '1;
+      for (int j = 0; j < 4; j++)
+        if (config_value[1][16])
+          mask[32 * config_value[1][9:8] + 8 * j +: 8] = 8'h00;
+      @(posedge clk);
+      casc_held = random_record();
+      casc_mode = 1;
+      wait_cycles(6);
+      @(posedge clk);
+      #0.1;
+      marker_value = casc_held ^ (random_record() | {16{8'h01}});
+      marker_mask  = mask;
+      casc_held    = marker_value;
+      marker_cycle = clk_count;
+      marker_armed = 1'b1;
+      wait_cycles(8);
+      if (marker_armed)
+        fail("a change of casc_in never reached casc_out");
+    end
+    casc_mode = 0;
+  endtask
+
+  task automatic print_figures();
+    real rate;
+    rate = 0.0;
+    for (int j = 0; j < 4; j++)
+      if (beats_accepted[j] > 1)
+        rate += (beats_accepted[j] - 1) * 1000.0 / (beats_last_ns[j] - beats_first_ns[j]);
+    $display("FIGURE verdict_latency_cycles %0d", latency_max);
+    $display("FIGURE cascade_latency_cycles %0d", cascade_latency_max);
+    $display("FIGURE sample_rate_msps %0.2f", rate);
+    $display("FIGURE traffic_start_ns %0.0f", traffic_first_ns);
+    $display("FIGURE traffic_end_ns %0.0f", traffic_last_ns);
+  endtask
+
+  task automatic run_case(string name, bit figures);
+    load_case(name, 4'hF);
+    bring_up();
+    start_case(name);
+    finish_case(name);
+    if (figures) begin
+      measure_cascade();
+      print_figures();
+    end else if (latency_count > 0) begin
+      $display("FIGURE verdict_latency_cycles %0d", latency_max);
+    end
+    $display("%s: %0d verdicts, %0d beats, %0d ring frames", name,
+             record_count[0] + record_count[1] + record_count[2] + record_count[3],
+             beat_total, frame_serial);
+  endtask
+
+  // ===========================================================================
+  // Reset runs
+  // ===========================================================================
+
+  function automatic int count_events(logic [7:0] kind);
+    int total;
+    total = 0;
+    for (int i = 0; i < event_total; i++)
+      if (event_mem[i][31:24] == kind)
+        total++;
+    return total;
+  endfunction
+
+  task automatic run_reset_main();
+    load_case("reset_main", 4'hF);
+    if (count_events(8'd1) == 0)
+      fail("case reset_main has no main reset");
+    bring_up();
+    readback_on = 1'b1;
+    start_case("reset_main");
+    finish_case("reset_main");
+    readback_on = 1'b0;
+    $display("reset_main: %0d main resets, %0d verdicts, %0d beats refused in reset, %0d beats and %0d commands in the first cycle after it",
+             count_events(8'd1), record_count[0] + record_count[1] + record_count[2] + record_count[3],
+             refused_beats, moved_beats, first_commands);
+  endtask
+
+  task automatic run_reset_ring();
+    load_case("reset_ring", 4'hF);
+    if (count_events(8'd2) == 0)
+      fail("case reset_ring has no ring reset");
+    bring_up();
+    start_case("reset_ring");
+    finish_case("reset_ring");
+    sweep_ring_reset();
+    $display("reset_ring: %0d ring resets in traffic, %0d verdicts; writes cut by a ring reset: %0d kept, %0d dropped",
+             count_events(8'd2), record_count[0] + record_count[1] + record_count[2] + record_count[3],
+             cut_kept, cut_lost);
+  endtask
+
+  // Start a frame a few ring cycles ahead and cut it with a ring reset
+  // offset cycles after its first byte
+  task automatic cut_frame(frame_t f, int offset);
+    int start;
+    ring_idle();
+    wait_ring_cycles(2);
+    start             = ring_count + 6;
+    timed_frame       = f;
+    timed_cycle       = start;
+    timed_armed       = 1'b1;
+    ring_reset_cycle  = start + offset;
+    ring_reset_length = 3;
+    while (ring_reset_cycle >= 0 || ring_low || ring_count < start + offset + 6)
+      @(posedge ring_clk);
+    ring_idle();
+  endtask
+
+  // A ring reset at every point of a register write and of a table write
+  // leaves the old or the new value, never a mixture or a repeat
+  task automatic sweep_ring_reset();
+    frame_t f;
+    watchdog_ns = $realtime + 2.0e5;
+    write_table(6'd62, 28'h000_01A5);
+    for (int offset = 1; offset <= 22; offset++) begin
+      f = new_frame(0, {2'b00, CMD_REG_WRITE}, REG_LEVELS,
+                    {16'h5A00 + 16'(offset), 8'(offset * 9), 8'(8'hC0 + offset)}, USE_PLAIN);
+      cut_frame(f, offset);
+      check_register_read(REG_LEVELS);
+    end
+    for (int offset = 1; offset <= 22; offset++) begin
+      f = new_frame(0, {2'b00, CMD_TABLE_WRITE}, 8'd62,
+                    {4'd0, 19'(offset * 4099), 1'b1, 8'(offset * 5)}, USE_PLAIN);
+      cut_frame(f, offset);
+      ring_hi.push_back(new_frame(0, {2'b00, CMD_TABLE_READ}, 8'd62, '0, USE_PLAIN));
+      check_register_read(REG_VALID_HI);
+    end
+
+    // The last write before a main reset must not come back with a ring reset
+    write_register(REG_LEVELS, 32'h0000_7F11);
+    write_table(6'd61, 28'h000_02C3);
+    main_reset(24);
+    ring_idle();
+    ring_reset(3);
+    ring_idle();
+    check_register_read(REG_LEVELS);
+    check_register_read(REG_VALID_HI);
+  endtask
+
+  // ===========================================================================
+  // Ring run
+  // ===========================================================================
+
+  task automatic run_ring();
+    bring_up();
+    watchdog_ns = $realtime + 4.0e5;
+    check_register_map();
+    check_table_access();
+    check_forwarding();
+    check_refused_in_reset();
+    check_overrun_flags();
+    check_table_races("workload");
+  endtask
+
+  task automatic check_register_map();
+    logic [31:0] patterns [4];
+    logic [7:0]  read_only [11];
+    patterns  = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    read_only = '{REG_ID, REG_VALID_LO, REG_VALID_HI, 8'h10, 8'h15, 8'h1A, 8'h1F, 8'h20, 8'h07, 8'h24, 8'hFF};
+
+    // Reset values, then unused addresses
+    for (int a = 0; a <= 8'h27; a++)
+      check_register_read(8'(a));
+    check_register_read(8'h3F);
+    check_register_read(8'h80);
+    check_register_read(8'hFF);
+
+    // Writable fields
+    for (int a = 1; a <= 3; a++)
+      foreach (patterns[i]) begin
+        write_register(8'(a), patterns[i]);
+        check_register_read(8'(a));
+      end
+
+    // Read-only and unused addresses take a write and keep their value
+    foreach (read_only[i]) begin
+      write_register(read_only[i], 32'hFFFF_FFFF);
+      check_register_read(read_only[i]);
+    end
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    check_register_read(REG_STATUS);
+  endtask
+
+  task automatic check_table_access();
+    for (int c = 0; c < 64; c++) begin
+      write_table(6'(c), {19'(c * 977 + 5), c[0], 8'(c * 37)});
+      if (c == 0 || c == 31 || c == 32 || c == 63) begin
+        check_register_read(REG_VALID_LO);
+        check_register_read(REG_VALID_HI);
+      end
+    end
+    for (int c = 63; c >= 0; c--)
+      ring_hi.push_back(new_frame(0, {2'b00, CMD_TABLE_READ}, 8'(c), '0, USE_PLAIN));
+    ring_idle();
+  endtask
+
+  // Frames for other instances, and frames already answered, pass untouched
+  task automatic check_forwarding();
+    logic [7:0] hops [6];
+    logic [2:0] status;
+    logic [31:0] reply;
+    hops = '{8'h01, 8'h02, 8'h7F, 8'h80, 8'hFE, 8'hFF};
+    foreach (hops[i])
+      for (int kind = 0; kind < 4; kind++) begin
+        send(new_frame(hops[i], {2'(i), 2'(kind)}, kind >= 2 ? 8'd7 : REG_LEVELS, $urandom, USE_PLAIN),
+             status, reply);
+        if (status != FRAME_PASSED)
+          fail($sformatf("frame with HOP %02h was not passed on", hops[i]));
+      end
+    for (int marks = 1; marks < 4; marks++)
+      for (int kind = 0; kind < 4; kind++) begin
+        send(new_frame(0, {2'(marks), 2'(kind)}, kind >= 2 ? 8'd7 : REG_LEVELS, $urandom, USE_PLAIN),
+             status, reply);
+        if (status != FRAME_PASSED)
+          fail($sformatf("frame with DONE and NACK %b was executed again", 2'(marks)));
+      end
+    check_register_read(REG_LEVELS);
+    ring_hi.push_back(new_frame(0, {2'b00, CMD_TABLE_READ}, 8'd7, '0, USE_PLAIN));
+    ring_idle();
+  endtask
+
+  // Commands while rst_n is low are refused, and none is repeated after it
+  task automatic check_refused_in_reset();
+    logic [2:0]  status;
+    logic [31:0] reply;
+    frame_t      refused [4];
+    write_register(REG_LEVELS, 32'h0000_6B21);
+    write_table(6'd9, 28'h00A_B3C4);
+    @(posedge clk);
+    main_reset_request = 4000;
+    while (main_reset_request > 0)
+      @(posedge clk);
+    wait_cycles(64);
+    refused[0] = new_frame(0, {2'b00, CMD_REG_WRITE}, REG_DETECT, 32'h0123_4567, USE_PLAIN);
+    refused[1] = new_frame(0, {2'b00, CMD_TABLE_WRITE}, 8'd10, 32'h0FED_CBA9, USE_PLAIN);
+    refused[2] = new_frame(0, {2'b00, CMD_REG_READ}, REG_ID, '0, USE_PLAIN);
+    refused[3] = new_frame(0, {2'b00, CMD_TABLE_READ}, 8'd9, '0, USE_PLAIN);
+    foreach (refused[i]) begin
+      send(refused[i], status, reply);
+      if (status != FRAME_NACK)
+        fail($sformatf("command %0d sent in reset ended with status %0d, expected NACK", i, status));
+    end
+    while (!main_active)
+      @(negedge clk);
+    ring_idle();
+    for (int a = 1; a <= 6; a++)
+      check_register_read(8'(a));
+    ring_hi.push_back(new_frame(0, {2'b00, CMD_TABLE_READ}, 8'd9, '0, USE_PLAIN));
+    ring_hi.push_back(new_frame(0, {2'b00, CMD_TABLE_READ}, 8'd10, '0, USE_PLAIN));
+    ring_idle();
+  endtask
+
+  // Beats of one subchannel closer than 40 cycles set its overrun flag, which
+  // only a write of 1 clears
+  task automatic check_overrun_flags();
+    for (int i = 0; i < 6; i++) begin
+      directed_beats.push_back({1'b1, 2'd0, random_record()});
+      repeat (39)
+        directed_beats.push_back('0);
+    end
+    for (int i = 0; i < 24; i++)
+      directed_beats.push_back({1'b1, 2'd1, random_record()});
+    for (int i = 0; i < 24; i++)
+      directed_beats.push_back({1'b1, 2'd3, random_record()});
+    while (directed_beats.size() > 0)
+      @(posedge clk);
+    wait_cycles(400);
+    config_value[4] = 32'h0000_000A;
+    check_register_read(REG_STATUS);
+    write_register(REG_STATUS, 32'h0000_0000);
+    check_register_read(REG_STATUS);
+    write_register(REG_STATUS, 32'h0000_0002);
+    check_register_read(REG_STATUS);
+    write_register(REG_STATUS, 32'hFFFF_FFF8);
+    check_register_read(REG_STATUS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Table write against a hit-count update of the same color
+  // ---------------------------------------------------------------------------
+
+  // clk cycle in progress when ring_clk falls in ring cycle r
+  function automatic int clk_cycle_at_ring(int r);
+    real when_ps;
+    when_ps = (RING_PHASE_NS + 5.0 + 10.0 * (r - 1)) * 1000.0;
+    return int'($floor((when_ps - clk_low_ps) / clk_period_ps)) + 1;
+  endfunction
+
+  function automatic bit race_candidate(int record);
+    logic [2:0] given;
+    given = record_word(record, 0)[22:20];
+    return given >= CLASS_SR_ALLOWED && given <= CLASS_UNKNOWN &&
+           record_word(record, 5) != 32'hFFFF_FFFF && $signed(record_word(record, 0)[15:8]) < 127;
+  endfunction
+
+  // Case cycle of the beat that carries sample n of subchannel j
+  function automatic int sample_cycle(int j, int n);
+    int seen;
+    seen = 0;
+    for (int i = 0; i < beat_total; i++)
+      if (int'(beat_mem[i][129:128]) == j) begin
+        if (seen == n)
+          return beat_cycle(i);
+        seen++;
+      end
+    return -1;
+  endfunction
+
+  // Cycles from the last sample of a packet's SIGA2 window, as the design
+  // places it (n_ref + 315), to its verdict on casc_out
+  function automatic int decision_delay(int j, int record);
+    return verdict_cycle[j] - case_base - sample_cycle(j, int'(record_word(record, 1)[15:0]) + 315);
+  endfunction
+
+  // Another packet of the color decided near this one would blur its count
+  function automatic bit race_isolated(int record);
+    for (int r = 0; r < record_total; r++)
+      if (r != record && record_word(r, 0)[5:0] == record_word(record, 0)[5:0] &&
+          record_word(r, 5) != 32'hFFFF_FFFF &&
+          int'(record_word(r, 5)) > int'(record_word(record, 5)) - 3000 &&
+          int'(record_word(r, 5)) < int'(record_word(record, 5)) + 3000)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The case plays with the table left empty, so the first packets of each
+  // color come out as UNKNOWN_COLOR. Then each packet's color gets a word that
+  // blocks reuse, and a timed write brings one that allows it, so the verdict
+  // shows whether the write reached the table before the decision. The
+  // verdict time is predicted from the packet's own n_ref, because n_ref moves
+  // against the symbol end by up to a few samples. The write's offset from the
+  // verdict is bisected to the decision and then swept past the hit-count
+  // update.
+  task automatic check_table_races(string name);
+    int          order [$];
+    int          new_before;
+    int          old_after;
+    int          sweep;
+    int          points;
+    int          saw_new;
+    int          last_used;
+    int          delay;
+    logic [31:0] reply;
+
+    main_reset(24);
+    ring_idle();
+    load_case(name, 4'hF);
+    for (int r = 0; r < record_total; r++)
+      if (race_candidate(r) && race_isolated(r))
+        order.push_back(r);
+    order.sort() with (record_word(item, 5));
+    derive_classes = 1'b1;
+    start_case_without_table(name);
+
+    new_before = -1 << 20;
+    old_after  = 1 << 20;
+    sweep      = 0;
+    points     = 0;
+    saw_new    = 0;
+    last_used  = -1 << 20;
+    delay      = -1;
+    foreach (order[n]) begin
+      int          record;
+      int          j;
+      int          index;
+      int          symbol_end;
+      int          offset;
+      int          predicted;
+      int          start;
+      int          shift;
+      int          actual;
+      bit          used_new;
+      logic [5:0]  color;
+      logic [18:0] count;
+      record     = order[n];
+      j          = int'(record_word(record, 0)[25:24]);
+      color      = record_word(record, 0)[5:0];
+      symbol_end = int'(record_word(record, 5));
+      count      = 19'(16'h0100 * (n + 1) + 16'h0011);
+      index      = 0;
+      while (record_of[j][index] != record)
+        index++;
+
+      while (clk_count - case_base < symbol_end - 3000)
+        @(posedge clk);
+      if (delay < 0 || color == config_value[1][5:0] || symbol_end < last_used + 2000 ||
+          clk_count - case_base > symbol_end - 1200) begin
+        if (delay < 0) begin
+          while (record_next[j] <= index)
+            @(posedge clk);
+          delay = decision_delay(j, record);
+        end
+        continue;
+      end
+      last_used = symbol_end;
+
+      write_table(color, {19'h00055, 1'b1, 8'h80});
+      ring_idle();
+      wait_ring_cycles(2);
+      if (new_before < -(1 << 19) && old_after > (1 << 19))
+        offset = -90;
+      else if (old_after > (1 << 19))
+        offset = new_before + 12;
+      else if (new_before < -(1 << 19))
+        offset = old_after - 12;
+      else if (old_after - new_before > 1)
+        offset = (new_before + old_after) / 2;
+      else begin
+        offset = new_before - 1 + sweep % 12;
+        sweep++;
+      end
+      predicted = sample_cycle(j, int'(record_word(record, 1)[15:0]) + 315) + case_base + delay;
+      start     = ring_count + 40;
+      while (clk_cycle_at_ring(start) < predicted + offset)
+        start++;
+      shift = clk_cycle_at_ring(start) - (predicted + offset);
+      @(negedge clk);
+      case_base   = case_base + shift;
+      timed_frame = new_frame(0, {2'b00, CMD_TABLE_WRITE}, {2'b00, color}, {4'd0, count, 1'b1, 8'h7F},
+                              USE_PLAIN);
+      timed_cycle = start;
+      timed_armed = 1'b1;
+
+      while (record_next[j] <= index)
+        @(posedge clk);
+      ring_idle();
+      if (timed_clk != clk_cycle_at_ring(start))
+        fail($sformatf("bench ring phase model gives cycle %0d, the frame started in %0d",
+                       clk_cycle_at_ring(start), timed_clk));
+      actual   = timed_clk - verdict_cycle[j];
+      delay    = decision_delay(j, record);
+      used_new = verdict_byte[j][6:4] == CLASS_SR_ALLOWED;
+      read_table(color, reply);
+      if (reply[8:0] != 9'h17F)
+        fail($sformatf("color %0d lost a table write %0d cycles before its verdict: word %07h",
+                       color, -actual, reply[27:0]));
+      if (used_new && reply[27:9] != count + 1'b1)
+        fail($sformatf("color %0d: the verdict used a table write %0d cycles before it, but the count is %05h, expected %05h",
+                       color, -actual, reply[27:9], count + 1'b1));
+      if (!used_new && reply[27:9] != count && reply[27:9] != count + 1'b1)
+        fail($sformatf("color %0d: table write %0d cycles before the verdict left count %05h, expected %05h or %05h",
+                       color, -actual, reply[27:9], count, count + 1'b1));
+      table_word[color]   = reply[27:0];
+      table_known[color]  = 1'b1;
+      table_alt_on[color] = 1'b0;
+      if (used_new && actual > new_before)
+        new_before = actual;
+      if (!used_new && actual < old_after)
+        old_after = actual;
+      points++;
+      saw_new += int'(used_new);
+    end
+    table_given = 1'b0;
+    finish_case(name);
+    derive_classes = 1'b0;
+    $display("ring: table race over %0d packets, writes from %0d cycles before the verdict were used, from %0d not",
+             points, -new_before, -old_after);
+    if (unknown_seen == 0)
+      fail("no packet of a color never written came out as UNKNOWN_COLOR");
+    if (points < 4 || saw_new == 0 || saw_new == points)
+      fail($sformatf("table race sweep reached %0d offsets, %0d before the decision", points, saw_new));
+  endtask
+
+  task automatic start_case_without_table(string name);
+    int kept;
+    kept = 0;
+    for (int i = 0; i < group_size[0]; i++)
+      if (ring_mem[group_first[0] + i][41:40] != CMD_TABLE_WRITE) begin
+        ring_mem[group_first[0] + kept] = ring_mem[group_first[0] + i];
+        kept++;
+      end
+    group_size[0] = kept;
+    start_case(name);
+  endtask
+
+  // ===========================================================================
+  // Cascade run
+  // ===========================================================================
+
+  task automatic run_cascade();
+    bring_up();
+    watchdog_ns = $realtime + 1.0e5;
+
+    // Not owned: every byte passes
+    write_register(REG_OWN, 32'h0000_0215);
+    wait_cycles(64);
+
+    // Owned, in each segment in turn
+    for (int s = 0; s < 4; s++) begin
+      write_register(REG_OWN, {15'd0, 1'b1, 6'd0, 2'(s), 2'b00, 6'(5 * s + 3)});
+      wait_cycles(64);
+      casc_mode = 2;
+      wait_cycles(128);
+      casc_mode = 3;
+      wait_cycles(128);
+      casc_mode = 0;
+      wait_cycles(32);
+    end
+
+    // A main reset drops the own bytes and keeps the others flowing
+    main_reset(40);
+    wait_cycles(64);
+    check_register_read(REG_OWN);
+    write_register(REG_OWN, 32'h0001_0100);
+    wait_cycles(64);
+    measure_cascade();
+    write_register(REG_OWN, 32'h0000_0000);
+    wait_cycles(64);
+    $display("FIGURE cascade_latency_cycles %0d", cascade_latency_max);
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+
+  initial begin : main_sequence
+    void'($value$plusargs("test=%s", test_name));
+    $display("opd_tb: test %s, clk %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload":   run_case("workload", 1'b1);
+      "formats":    run_case("formats", 1'b0);
+      "cfo_noise":  run_case("cfo_noise", 1'b0);
+      "latency":    run_case("latency", 1'b0);
+      "tones":      run_case("tones", 1'b0);
+      "acs":        run_case("acs", 1'b0);
+      "reset_main": run_reset_main();
+      "reset_ring": run_reset_ring();
+      "ring":       run_ring();
+      "cascade":    run_cascade();
+      default:      fail($sformatf("no test named %s", test_name));
+    endcase
+    ring_idle();
+    wait_cycles(16);
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
