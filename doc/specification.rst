@@ -354,14 +354,18 @@ subchannel::
    A = sum over a and k in LTF of (H_a[k].I^2 + H_a[k].Q^2)
    shift = max(0, msb(A) - 8)                        (A = 0 gives 0)
 
-LSIG job: the EXTRA tones of every antenna are kept in the combiner, Y_L.
-RLSIG job: the EXTRA tones give the estimates, written once all four antennas
-of the job are in::
+LSIG job: the EXTRA tones of every antenna, Y_L, are written into the
+estimate words of the EXTRA bins (27, 28, 36 and 37) in the layout of an
+estimate. Those words are free at that time, because the previous packet of the
+subchannel has finished its signal jobs. RLSIG job: the EXTRA tones give the
+estimates, which replace Y_L in the same words::
 
    H_a[k] = H( v[k] * (Y_L,a[k] + Y_R,a[k]) )        (H of 6.3)
 
-These estimates are written for every packet, because the repeated-SIG test
-comes later. They are in place before the SIGA1 job of the same packet.
+With 2 lanes both jobs update the EXTRA words by read-modify-write, as the
+second L-LTF pass does, and the antennas of the other pass are kept. These
+estimates are written for every packet, because the repeated-SIG test comes
+later. They are in place before the SIGA1 job of the same packet.
 
 6.6 Maximal-ratio combining
 ---------------------------

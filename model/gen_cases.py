@@ -303,16 +303,15 @@ def decode_summary(case, receiver):
 # ==============================================================================
 
 
-def fill(case, subchannel, end=None, **options):
+def fill(case, subchannel, end=None, formats=(FORMAT_HE_SU, FORMAT_HE_MU, FORMAT_EHT,
+                                              FORMAT_LEGACY),
+         weights=(3, 2, 3, 2), colors=None, level=(-6, 4), **channel):
+    """Random packets at the full pitch until the next one would pass end."""
     while True:
-        spec = case.random_spec(**{k: v for k, v in options.items()
-                                   if k in ("formats", "weights", "colors")})
+        spec = case.random_spec(formats, weights, colors)
         if not case.fits(subchannel, spec, end):
             return
-        extra = {k: v for k, v in options.items() if k not in ("formats", "weights", "colors")}
-        level = extra.pop("level", None)
-        level_db = float(case.rng.uniform(*level)) if level else float(case.rng.uniform(-6, 4))
-        case.add(subchannel, spec, level_db=level_db, **extra)
+        case.add(subchannel, spec, level_db=float(case.rng.uniform(*level)), **channel)
 
 
 def case_workload():
@@ -482,8 +481,7 @@ def latency_case():
 
 
 def run_built(case):
-    groups = case.groups
-    return model.run_case(case.beats, groups, case.events)
+    return model.run_case(case.beats, case.groups, case.events)
 
 
 def fill_before(case, subchannel, start, **options):
@@ -499,8 +497,8 @@ def reset_main_case():
                 "rst_n is held low for 24 cycles in mid-traffic, at a point where no verdict "
                 "is being decided. At that point subchannel 0 is in the L-LTF of a packet, "
                 "subchannel 1 between RL-SIG and the second signal symbol, subchannel 2 in "
-                "the data symbols after a verdict and subchannel 3 in a gap, so the first two "
-                "packets are lost. Ring group 1 re-sends OWN, LEVELS and every table entry "
+                "the data symbols after a verdict and subchannel 3 in a gap, so the packets "
+                "in flight on subchannels 0 and 1 are lost. Ring group 1 re-sends OWN, LEVELS and every table entry "
                 "but color 58, which keeps its contents with its valid bit clear. Later "
                 "packets are expected with the sample indices restarted at 0, and one of "
                 "them carries color 58 (UNKNOWN_COLOR).")
@@ -708,12 +706,11 @@ def write_readme(directory, summaries):
         "listed in the following table. Colors " + ", ".join(str(c) for c in UNKNOWN_COLORS[:-1])
         + f" and {UNKNOWN_COLORS[-1]} have no entry and give UNKNOWN_COLOR.")
     lines += ["",
-             ".. table:: Color table entries of group 0",
-             "",
-             "   ====== ======= ===== ==========",
-             "   Color  Level   SRG   Hit count",
-             "   ====== ======= ===== ==========",
-             ]
+              ".. table:: Color table entries of group 0",
+              "",
+              "   ====== ======= ===== ==========",
+              "   Color  Level   SRG   Hit count",
+              "   ====== ======= ===== =========="]
     for color, (level, srg, hits) in sorted(TABLE.items()):
         lines.append(f"   {color:<6d} {level:<7d} {srg:<5d} 0x{hits:05X}")
     lines += ["   ====== ======= ===== ==========", ""]
@@ -732,15 +729,19 @@ def write_readme(directory, summaries):
         lines += [title, "-" * len(title), ""]
         lines += wrap_text(case.description)
         lines.append("")
+        lines += wrap_text(f"Length {case.length // SAMPLES_PER_US} us, {len(case.beats)} beats, "
+                           f"{len(receiver.verdicts)} expected verdicts.")
+        lines.append("")
     lines += ["Decoding",
               "========",
               "",
               "The following table compares the verdicts with the packets as sent. A packet",
               "counts as decoded when its format, color and UL flag are right, or when the",
-              "verdict is LEGACY or SIG_ERROR as intended. Missed packets were not detected",
-              "or gave a wrong verdict class, lost packets were cut by a main reset, and",
-              "false verdicts have no packet behind them. The last column is the largest",
-              "candidate difference met in any add-compare-select of the case.",
+              "verdict is LEGACY or SIG_ERROR as intended, and wrong when it has a verdict",
+              "that says otherwise. Missed packets have no verdict whose n_ref lies within",
+              "24 samples of their L-SIG, lost packets were cut by a main reset, and false",
+              "verdicts have no packet behind them. The last column is the largest candidate",
+              "difference met in any add-compare-select of the case.",
               "",
               ".. table:: Decoding by case",
               "",
@@ -750,7 +751,7 @@ def write_readme(directory, summaries):
     for name in CASES:
         case, receiver, s = summaries[name]
         lines.append(f"   {name:<12s} {s['sent']:<6d} {s['decoded']:<8d} {s['wrong']:<7d} "
-                     f"{s['missed']:<6d} {s['lost']:<6d} {s['false']:<6d} {s['acs']:<12d}")
+                     f"{s['missed']:<6d} {s['lost']:<6d} {s['false']:<6d} {s['acs']}")
     lines += ["   ============ ====== ======== ======= ====== ====== ====== ============", ""]
     with open(os.path.join(directory, "README.rst"), "w") as handle:
         handle.write("\n".join(lines))

@@ -1,25 +1,6 @@
 # ==============================================================================
 # path_metric_bound.py    Path-metric spread bound of the Viterbi decoder
 # ==============================================================================
-#
-# The search does not enumerate normalized metric vectors directly: from either
-# start their number doubles with every trellis step for at least 25 steps.
-# It works on metrics taken relative to one reference path instead.
-#
-# The code is linear, so flipping the soft bits along any code sequence maps
-# the metrics onto themselves with the states renamed. Any path can therefore
-# be made the all-zero path. Measure every metric against that path and write
-# delta = m1(x) - m0(x) for each soft bit. An edge then weighs the sum of the
-# deltas of its coded ones, the zero path weighs nothing, and d(s) is the
-# cheapest path into s less the reference. The largest spread is the largest
-# d(s) over all references, and the largest candidate difference is the
-# largest d(1) plus the weight of edge 1 -> 0. Both grow with d, so a vector
-# that another vector covers entry by entry can be dropped, and raising an
-# entry to 0 can only raise the result. The search keeps the covering set of
-# vectors with entries raised to 0 and closes it under every pair of deltas,
-# which gives an upper bound. Replaying the soft bits behind the best vector
-# through the plain decoder recursion gives a reachable value. When the two
-# agree the figure is exact.
 
 import argparse
 import sys
@@ -65,6 +46,28 @@ def uniform_costs(top):
 # ==============================================================================
 # Covering set
 # ==============================================================================
+
+# The search does not enumerate normalized metric vectors directly: from either
+# start their number doubles with every trellis step for at least 25 steps.
+# It works on metrics taken relative to one reference path instead, and it
+# takes every soft value from -15 to 15, so no argument about extreme costs is
+# needed.
+#
+# The code is linear and the costs of x and -x are swapped, so flipping the
+# soft bits along any code sequence maps the metrics onto themselves with the
+# states renamed. Any path can therefore
+# be made the all-zero path. Measure every metric against that path and write
+# delta = m1(x) - m0(x) for each soft bit. An edge then weighs the sum of the
+# deltas of its coded ones, the zero path weighs nothing, and d(s) is the
+# cheapest path into s less the reference. The largest spread is the largest
+# d(s) over all references, and the largest candidate difference is the
+# largest d(1) plus the weight of edge 1 -> 0. Both grow with d, so a vector
+# that another vector covers entry by entry can be dropped, and raising an
+# entry to 0 can only raise the result. The search keeps the covering set of
+# vectors with entries raised to 0 and closes it under every pair of deltas,
+# which gives an upper bound. Replaying the soft bits behind the best vector
+# through the plain decoder recursion gives a reachable value. When the two
+# agree the figure is exact.
 
 
 def cover(vectors, sequences):
