@@ -21,6 +21,7 @@ module opd_classifier (
   input  logic             tbl_write,
   input  logic [5:0]       tbl_color,
   input  logic [27:0]      tbl_wdata,
+  output logic             tbl_grant,
   output logic             tbl_ack,
   output logic [27:0]      tbl_rdata,
 
@@ -131,6 +132,7 @@ module opd_classifier (
   logic ring_data;
 
   assign ring_busy = ring_data || tbl_ack;
+  assign tbl_grant = ring_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -143,19 +143,27 @@ module opd_combiner #(
     return (value > 13'sd2047) ? 12'd2047 : value[11:0];
   endfunction
 
-  // L-LTF: L[k] * Y. RLSIG EXTRA tones: H(v * (Y_L + Y_R)) with x = Y_L + Y_R.
-  function automatic logic [11:0] estimate_of(input logic signed [12:0] x,
-                                              input logic              ltf,
-                                              input logic              negative);
+  // L-LTF: L[k] * Y. LSIG EXTRA tones: Y_L as it is.
+  function automatic logic [11:0] direct_estimate(input logic [11:0] y,
+                                                  input logic        negative);
     logic signed [12:0] value;
-    if (ltf) begin
-      value = negative ? -x : x;
-    end else if (negative) begin
-      value = -(x >>> 1);
-    end else begin
-      value = (x + 13'sd1) >>> 1;
-    end
-    return clamp_estimate(value);
+    value = 13'(signed'(y));
+    return clamp_estimate(negative ? -value : value);
+  endfunction
+
+  // RLSIG EXTRA tones: H(v * (Y_L + Y_R)) in one adder, because it sits on the
+  // path from the estimate SRAM back to its own write data. For v = -1 the
+  // estimate is (~Y_L + ~Y_R + 3) >>> 1, which needs 14 bits.
+  function automatic logic [11:0] repeated_estimate(input logic [11:0] left,
+                                                    input logic [11:0] right,
+                                                    input logic        negative);
+    logic signed [13:0] a;
+    logic signed [13:0] b;
+    logic signed [13:0] sum;
+    a   = 14'(signed'(left));
+    b   = 14'(signed'(right));
+    sum = negative ? (~a) + (~b) + 14'sd3 : a + b + 14'sd1;
+    return clamp_estimate(13'(sum >>> 1));
   endfunction
 
   function automatic logic [4:0] soft_shift_of(input logic [POWER_BITS-1:0] power);
@@ -187,7 +195,7 @@ module opd_combiner #(
   // Input queue
   // ===========================================================================
 
-  entry_t [QUEUE_DEPTH-1:0]  queue_entry;
+  entry_t                    queue_entry [QUEUE_DEPTH];
   entry_t                    queue_head;
   entry_t                    lane_entry;
   logic   [2:0]              queue_write;
@@ -237,29 +245,29 @@ module opd_combiner #(
   entry_t                             s0_entry;
   logic                               s0_first;
   stage_t                             s0_stage;
+  logic                               s0_extra;
+  logic                               s0_update;
   logic                               s0_read;
   logic                               s0_write;
   logic                               s0_advance;
-  logic [1:0]                         s0_extra;
-  logic [FFT_LANES-1:0][12:0]         s0_sum_i;
-  logic [FFT_LANES-1:0][12:0]         s0_sum_q;
   logic [5:0]                         last_tag;
   logic                               last_was_end;
   logic                               s1_valid;
   logic                               s1_write;
-
-  // Y_L by subchannel, EXTRA tone and antenna
-  logic [3:0][3:0][3:0][11:0]         lsig_i;
-  logic [3:0][3:0][3:0][11:0]         lsig_q;
 
   assign s0_stage.slot       = s0_entry.slot;
   assign s0_stage.first      = s0_first;
   assign s0_stage.final_pass = !TWO_PASS || s0_entry.slot.pass;
   assign s0_stage.combine    = ((s0_entry.slot.kind == KIND_LSIG || s0_entry.slot.kind == KIND_RLSIG) && is_data48(s0_entry.slot.bin))
                             || ((s0_entry.slot.kind == KIND_SIGA1 || s0_entry.slot.kind == KIND_SIGA2) && is_data52(s0_entry.slot.bin));
-  assign s0_read             = s0_stage.combine || (TWO_PASS && s0_entry.slot.kind == KIND_LTF && s0_entry.slot.pass);
-  assign s0_write            = (s0_entry.slot.kind == KIND_LTF)
-                            || (s0_entry.slot.kind == KIND_RLSIG && is_extra(s0_entry.slot.bin) && s0_stage.final_pass);
+
+  // Estimate word updates: L-LTF tones, and the EXTRA tones of LSIG and RLSIG
+  assign s0_extra  = (s0_entry.slot.kind == KIND_LSIG || s0_entry.slot.kind == KIND_RLSIG) && is_extra(s0_entry.slot.bin);
+  assign s0_update = (s0_entry.slot.kind == KIND_LTF) || s0_extra;
+  assign s0_read   = s0_stage.combine
+                  || (TWO_PASS && s0_update && s0_entry.slot.pass)
+                  || (s0_extra && s0_entry.slot.kind == KIND_RLSIG);
+  assign s0_write  = s0_update;
 
   // A write in stage 1 owns the port, so a read waits a cycle behind it.
   assign s0_advance = s0_valid && !(s0_read && s1_write);
@@ -284,30 +292,7 @@ module opd_combiner #(
   always_ff @(posedge gated_clk) begin
     if (queue_pop) begin
       s0_entry <= queue_head;
-      s0_extra <= extra_index(queue_head.slot.bin);
       s0_first <= last_was_end || (last_tag != {queue_head.slot.sub, queue_head.slot.kind, queue_head.slot.pass});
-    end
-  end
-
-  // LSIG EXTRA tones
-  always_ff @(posedge gated_clk) begin
-    if (s0_valid && s0_entry.slot.kind == KIND_LSIG && is_extra(s0_entry.slot.bin)) begin
-      for (int lane = 0; lane < FFT_LANES; lane++) begin
-        lsig_i[s0_entry.slot.sub][s0_extra][antenna(s0_entry.slot.pass, lane)] <= s0_entry.y_i[lane];
-        lsig_q[s0_entry.slot.sub][s0_extra][antenna(s0_entry.slot.pass, lane)] <= s0_entry.y_q[lane];
-      end
-    end
-  end
-
-  // Y_L + Y_R for RLSIG, Y alone otherwise
-  always_comb begin
-    for (int lane = 0; lane < FFT_LANES; lane++) begin
-      s0_sum_i[lane] = 13'(signed'(s0_entry.y_i[lane]));
-      s0_sum_q[lane] = 13'(signed'(s0_entry.y_q[lane]));
-      if (s0_entry.slot.kind == KIND_RLSIG) begin
-        s0_sum_i[lane] = s0_sum_i[lane] + 13'(signed'(lsig_i[s0_entry.slot.sub][s0_extra][antenna(s0_entry.slot.pass, lane)]));
-        s0_sum_q[lane] = s0_sum_q[lane] + 13'(signed'(lsig_q[s0_entry.slot.sub][s0_extra][antenna(s0_entry.slot.pass, lane)]));
-      end
     end
   end
 
@@ -318,11 +303,13 @@ module opd_combiner #(
   stage_t                             s1_stage;
   logic [FFT_LANES-1:0][11:0]         s1_y_i;
   logic [FFT_LANES-1:0][11:0]         s1_y_q;
-  logic [FFT_LANES-1:0][12:0]         s1_sum_i;
-  logic [FFT_LANES-1:0][12:0]         s1_sum_q;
-  logic                               s1_ltf;
   logic                               s1_negative;
+  logic                               s1_rlsig;
   logic [1:0]                         s1_extra;
+  logic [FFT_LANES-1:0][11:0]         s1_kept_i;
+  logic [FFT_LANES-1:0][11:0]         s1_kept_q;
+  logic [FFT_LANES-1:0][11:0]         s1_ltf_i;
+  logic [FFT_LANES-1:0][11:0]         s1_ltf_q;
   logic [FFT_LANES-1:0][11:0]         s1_h_i;
   logic [FFT_LANES-1:0][11:0]         s1_h_q;
   logic [FFT_LANES-1:0][23:0]         s1_estimate;
@@ -346,44 +333,32 @@ module opd_combiner #(
     s1_stage <= s0_stage;
     s1_y_i   <= s0_entry.y_i;
     s1_y_q   <= s0_entry.y_q;
-    s1_sum_i <= s0_sum_i;
-    s1_sum_q <= s0_sum_q;
   end
 
   // v is -1 on tones -28, -27 and 27
-  assign s1_ltf      = (s1_stage.slot.kind == KIND_LTF);
+  assign s1_rlsig    = (s1_stage.slot.kind == KIND_RLSIG);
   assign s1_extra    = extra_index(s1_stage.slot.bin);
-  assign s1_negative = s1_ltf ? ltf_negative(s1_stage.slot.bin) : (s1_extra != 2'd3);
+  assign s1_negative = (s1_stage.slot.kind == KIND_LTF) ? ltf_negative(s1_stage.slot.bin)
+                     : s1_rlsig && (s1_extra != 2'd3);
 
-  always_comb begin
-    for (int lane = 0; lane < FFT_LANES; lane++) begin
-      s1_h_i[lane]      = estimate_of(signed'(s1_sum_i[lane]), s1_ltf, s1_negative);
-      s1_h_q[lane]      = estimate_of(signed'(s1_sum_q[lane]), s1_ltf, s1_negative);
-      s1_estimate[lane] = {s1_h_q[lane], s1_h_i[lane]};
-    end
+  // RLSIG EXTRA tones add Y_L from the word just read.
+  for (genvar lane = 0; lane < FFT_LANES; lane++) begin : gen_estimate
+    assign s1_kept_i[lane]   = ram_rdata[24 * antenna(s1_stage.slot.pass, lane) +: 12];
+    assign s1_kept_q[lane]   = ram_rdata[24 * antenna(s1_stage.slot.pass, lane) + 12 +: 12];
+    assign s1_ltf_i[lane]    = direct_estimate(s1_y_i[lane], s1_negative);
+    assign s1_ltf_q[lane]    = direct_estimate(s1_y_q[lane], s1_negative);
+    assign s1_h_i[lane]      = s1_rlsig ? repeated_estimate(s1_kept_i[lane], s1_y_i[lane], s1_negative) : s1_ltf_i[lane];
+    assign s1_h_q[lane]      = s1_rlsig ? repeated_estimate(s1_kept_q[lane], s1_y_q[lane], s1_negative) : s1_ltf_q[lane];
+    assign s1_estimate[lane] = {s1_h_q[lane], s1_h_i[lane]};
   end
 
-  // Estimate word
+  // Estimate word, keeping the antennas of the other pass
   if (TWO_PASS) begin : gen_two_pass_word
-    logic [3:0][47:0]  rlsig_held;
-
-    // Antennas 0 and 1 of the RLSIG EXTRA tones wait here for the second pass.
-    always_ff @(posedge gated_clk) begin
-      if (s1_valid && s1_stage.slot.kind == KIND_RLSIG && is_extra(s1_stage.slot.bin) && !s1_stage.final_pass) begin
-        rlsig_held[s1_extra] <= s1_estimate;
-      end
-    end
-
-    always_comb begin
-      ram_wdata = 128'd0;
-      if (!s1_stage.slot.pass) begin
-        ram_wdata[47:0] = s1_estimate;
-      end else if (s1_ltf) begin
-        ram_wdata[95:0] = {s1_estimate, ram_rdata[47:0]};
-      end else begin
-        ram_wdata[95:0] = {s1_estimate, rlsig_held[s1_extra]};
-      end
-    end
+    assign ram_wdata[127:96] = 32'd0;
+    assign ram_wdata[95:48]  = s1_stage.slot.pass ? s1_estimate
+                             : s1_rlsig           ? ram_rdata[95:48]
+                             :                      48'd0;
+    assign ram_wdata[47:0]   = s1_stage.slot.pass ? ram_rdata[47:0] : s1_estimate;
   end else begin : gen_one_pass_word
     assign ram_wdata = {32'd0, s1_estimate};
   end
@@ -423,18 +398,16 @@ module opd_combiner #(
   // The estimate power squares the new estimates through the same multipliers.
   always_ff @(posedge gated_clk) begin
     s2_stage <= s1_stage;
-    for (int lane = 0; lane < FFT_LANES; lane++) begin
-      if (s1_ltf) begin
-        s2_h_i[lane] <= s1_h_i[lane];
-        s2_h_q[lane] <= s1_h_q[lane];
-        s2_y_i[lane] <= s1_h_i[lane];
-        s2_y_q[lane] <= s1_h_q[lane];
-      end else begin
-        s2_h_i[lane] <= ram_rdata[24 * antenna(s1_stage.slot.pass, lane) +: 12];
-        s2_h_q[lane] <= ram_rdata[24 * antenna(s1_stage.slot.pass, lane) + 12 +: 12];
-        s2_y_i[lane] <= s1_y_i[lane];
-        s2_y_q[lane] <= s1_y_q[lane];
-      end
+    if (s1_stage.slot.kind == KIND_LTF) begin
+      s2_h_i <= s1_ltf_i;
+      s2_h_q <= s1_ltf_q;
+      s2_y_i <= s1_ltf_i;
+      s2_y_q <= s1_ltf_q;
+    end else begin
+      s2_h_i <= s1_kept_i;
+      s2_h_q <= s1_kept_q;
+      s2_y_i <= s1_y_i;
+      s2_y_q <= s1_y_q;
     end
   end
 
@@ -458,22 +431,21 @@ module opd_combiner #(
     end
   end
 
-  // Each 12x12 product is taken as two 12x6 halves to keep the stage short.
   always_ff @(posedge gated_clk) begin
     s3_stage <= s2_stage;
-    for (int lane = 0; lane < FFT_LANES; lane++) begin
+  end
+
+  // Each 12x12 product is taken as two 12x6 halves to keep the stage short.
+  for (genvar lane = 0; lane < FFT_LANES; lane++) begin : gen_product
+    always_ff @(posedge gated_clk) begin
       s3_low_i[lane]  <= signed'(s2_h_i[lane]) * signed'({1'b0, s2_y_i[lane][5:0]});
       s3_low_q[lane]  <= signed'(s2_h_q[lane]) * signed'({1'b0, s2_y_q[lane][5:0]});
       s3_high_i[lane] <= signed'(s2_h_i[lane]) * signed'(s2_y_i[lane][11:6]);
       s3_high_q[lane] <= signed'(s2_h_q[lane]) * signed'(s2_y_q[lane][11:6]);
     end
-  end
 
-  always_comb begin
-    for (int lane = 0; lane < FFT_LANES; lane++) begin
-      s3_term[lane] = (TERM_BITS'(signed'(s3_high_i[lane])) <<< 6) + TERM_BITS'(signed'(s3_low_i[lane]))
-                    + (TERM_BITS'(signed'(s3_high_q[lane])) <<< 6) + TERM_BITS'(signed'(s3_low_q[lane]));
-    end
+    assign s3_term[lane] = (TERM_BITS'(signed'(s3_high_i[lane])) <<< 6) + TERM_BITS'(signed'(s3_low_i[lane]))
+                         + (TERM_BITS'(signed'(s3_high_q[lane])) <<< 6) + TERM_BITS'(signed'(s3_low_q[lane]));
   end
 
   // ===========================================================================
@@ -484,8 +456,8 @@ module opd_combiner #(
   stage_t                             s4_stage;
   logic [FFT_LANES-1:0][TERM_BITS-1:0] s4_term;
   logic [SUM_BITS-2:0]                s4_partial;
+  logic signed [SUM_BITS-1:0]         s4_chain [FFT_LANES+1];
   logic signed [SUM_BITS-1:0]         s4_sum;
-  logic [51:0][SUM_BITS-2:0]          partial_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -498,30 +470,27 @@ module opd_combiner #(
   always_ff @(posedge gated_clk) begin
     s4_stage   <= s3_stage;
     s4_term    <= s3_term;
-    s4_partial <= partial_sum[carrier52(s3_stage.slot.bin)];
   end
 
-  always_comb begin
-    s4_sum = '0;
-    if (TWO_PASS && s4_stage.combine && s4_stage.slot.pass) begin
-      s4_sum = SUM_BITS'(signed'(s4_partial));
-    end
-    for (int lane = 0; lane < FFT_LANES; lane++) begin
-      s4_sum = s4_sum + SUM_BITS'(signed'(s4_term[lane]));
-    end
+  assign s4_chain[0] = (TWO_PASS && s4_stage.combine && s4_stage.slot.pass) ? SUM_BITS'(signed'(s4_partial)) : SUM_BITS'(0);
+
+  for (genvar lane = 0; lane < FFT_LANES; lane++) begin : gen_antenna_sum
+    assign s4_chain[lane + 1] = s4_chain[lane] + SUM_BITS'(signed'(s4_term[lane]));
   end
+
+  assign s4_sum = s4_chain[FFT_LANES];
 
   // ===========================================================================
-  // Stage 5: scaling, partial sums and estimate power
+  // Stage 5: scaling and estimate power
   // ===========================================================================
 
   logic                               s5_valid;
   stage_t                             s5_stage;
   logic signed [SUM_BITS-1:0]         s5_sum;
   logic [POWER_BITS-1:0]              pass_power;
-  logic [3:0][POWER_BITS-1:0]         first_power;
+  logic [POWER_BITS-1:0]              first_power [4];
   logic [POWER_BITS-1:0]              total_power;
-  logic [3:0][4:0]                    soft_shift;
+  logic [4:0]                         soft_shift [4];
   logic                               pass_end;
   logic [1:0]                         pass_end_sub;
   logic                               pass_end_final;
@@ -539,12 +508,6 @@ module opd_combiner #(
   always_ff @(posedge gated_clk) begin
     s5_stage <= s4_stage;
     s5_sum   <= s4_sum;
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (TWO_PASS && s5_valid && s5_stage.combine && !s5_stage.final_pass) begin
-      partial_sum[carrier52(s5_stage.slot.bin)] <= s5_sum[SUM_BITS-2:0];
-    end
   end
 
   // The power of a pass is summed on its own and joined to the other pass at its end.
@@ -567,7 +530,9 @@ module opd_combiner #(
       pass_end_final <= 1'b0;
       total_ready    <= 1'b0;
       total_sub      <= 2'd0;
-      soft_shift     <= '0;
+      for (int sub = 0; sub < 4; sub++) begin
+        soft_shift[sub] <= 5'd0;
+      end
     end else begin
       pass_end       <= s5_valid && s5_stage.slot.kind == KIND_LTF && s5_stage.slot.bin == 6'd63;
       pass_end_sub   <= s5_stage.slot.sub;
@@ -581,6 +546,64 @@ module opd_combiner #(
   end
 
   // ===========================================================================
+  // Partial sums
+  // ===========================================================================
+
+  // Every combined tone of either pass advances the line by one as it leaves
+  // stage 3. Both passes of a signal job carry the same tones in the same order,
+  // so a first-pass sum sits 48 or 52 tones back when its tone returns in the
+  // second pass. A sum is ready two stages after its tone advanced the line, so it
+  // goes into the head slot that the tone has moved to since.
+  if (TWO_PASS) begin : gen_partial
+    localparam int  HEAD = 3;
+
+    logic                       shift;
+    logic                       write;
+    logic [1:0]                 write_slot;
+    logic                       line_clk;
+    logic [SUM_BITS-2:0]        head [HEAD];
+    logic [SUM_BITS-2:0]        line [HEAD:51];
+
+    assign shift      = s3_valid && s3_stage.combine;
+    assign write      = s5_valid && s5_stage.combine && !s5_stage.final_pass;
+    assign write_slot = 2'(s4_valid && s4_stage.combine) + 2'(shift);
+
+    opd_clock_gate u_line_cg (
+      .clk         (clk),
+      .enable      (shift),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (shift || (write && write_slot == 2'd0)) begin
+        head[0] <= s5_sum[SUM_BITS-2:0];
+      end
+      for (int slot = 1; slot < HEAD; slot++) begin
+        if (write && write_slot == 2'(slot)) begin
+          head[slot] <= s5_sum[SUM_BITS-2:0];
+        end else if (shift) begin
+          head[slot] <= head[slot - 1];
+        end
+      end
+    end
+
+    always_ff @(posedge line_clk) begin
+      line[HEAD] <= head[HEAD - 1];
+      for (int slot = HEAD + 1; slot <= 51; slot++) begin
+        line[slot] <= line[slot - 1];
+      end
+    end
+
+    // Tap at 52 or 48 tones back
+    always_ff @(posedge gated_clk) begin
+      s4_partial <= (s3_stage.slot.kind == KIND_SIGA1 || s3_stage.slot.kind == KIND_SIGA2) ? line[51] : line[47];
+    end
+  end else begin : gen_no_partial
+    assign s4_partial = '0;
+  end
+
+  // ===========================================================================
   // Stage 6: soft bits
   // ===========================================================================
 
@@ -590,6 +613,8 @@ module opd_combiner #(
   logic [4:0]                         s6_soft;
   logic                               s6_out;
   logic                               s6_last;
+  logic                               s6_extra;
+  logic [1:0]                         s6_extra_index;
   logic                               done_pending;
 
   always_ff @(posedge clk) begin
@@ -605,11 +630,13 @@ module opd_combiner #(
     s6_scaled <= s5_sum >>> soft_shift[s5_stage.slot.sub];
   end
 
-  assign s6_soft = (s6_scaled > 27'sd15)  ? 5'd15
-                 : (s6_scaled < -27'sd15) ? -5'sd15
-                 : s6_scaled[4:0];
-  assign s6_out  = s6_valid && s6_stage.combine && s6_stage.final_pass;
-  assign s6_last = (s6_stage.slot.bin == 6'd63);
+  assign s6_soft        = (s6_scaled > 27'sd15)  ? 5'd15
+                        : (s6_scaled < -27'sd15) ? -5'sd15
+                        : s6_scaled[4:0];
+  assign s6_out         = s6_valid && s6_stage.combine && s6_stage.final_pass;
+  assign s6_last        = (s6_stage.slot.bin == 6'd63);
+  assign s6_extra       = s6_out && is_extra(s6_stage.slot.bin);
+  assign s6_extra_index = extra_index(s6_stage.slot.bin);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -622,8 +649,6 @@ module opd_combiner #(
       symbol_done  <= 1'b0;
       symbol_sub   <= 2'd0;
       symbol_kind  <= 3'd0;
-      extra_soft1  <= '0;
-      extra_soft2  <= '0;
     end else begin
       soft_valid   <= s6_out;
       done_pending <= s6_out && s6_last;
@@ -638,12 +663,27 @@ module opd_combiner #(
         symbol_sub  <= soft_sub;
         symbol_kind <= soft_kind;
       end
-      if (s6_out && is_extra(s6_stage.slot.bin)) begin
-        if (s6_stage.slot.kind == KIND_SIGA1) begin
-          extra_soft1[s6_stage.slot.sub][5 * extra_index(s6_stage.slot.bin) +: 5] <= s6_soft;
-        end
-        if (s6_stage.slot.kind == KIND_SIGA2) begin
-          extra_soft2[s6_stage.slot.sub][5 * extra_index(s6_stage.slot.bin) +: 5] <= s6_soft;
+    end
+  end
+
+  // EXTRA soft bits of SIGA1 and SIGA2
+  for (genvar sub = 0; sub < 4; sub++) begin : gen_extra_sub
+    for (genvar tone = 0; tone < 4; tone++) begin : gen_extra_tone
+      logic  hit;
+
+      assign hit = s6_extra && (s6_stage.slot.sub == 2'(sub)) && (s6_extra_index == 2'(tone));
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          extra_soft1[sub][5 * tone +: 5] <= 5'd0;
+          extra_soft2[sub][5 * tone +: 5] <= 5'd0;
+        end else if (hit) begin
+          if (s6_stage.slot.kind == KIND_SIGA1) begin
+            extra_soft1[sub][5 * tone +: 5] <= s6_soft;
+          end
+          if (s6_stage.slot.kind == KIND_SIGA2) begin
+            extra_soft2[sub][5 * tone +: 5] <= s6_soft;
+          end
         end
       end
     end

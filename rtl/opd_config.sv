@@ -36,6 +36,7 @@ module opd_config (
   output logic             tbl_write,
   output logic [5:0]       tbl_color,
   output logic [27:0]      tbl_wdata,
+  input  logic             tbl_grant,
   input  logic             tbl_ack,
   input  logic [27:0]      tbl_rdata
 );
@@ -111,13 +112,32 @@ module opd_config (
   assign table_start    = request_new && ring_cmd[1];
   assign table_done     = table_busy && tbl_ack;
 
+  // A table write counts as executed from the cycle the classifier grants
+  // it, because the SRAM takes the word at the end of that cycle even when
+  // the reset arrives on the same edge.
+  logic table_granted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !table_busy) begin
+      table_granted <= 1'b0;
+    end else if (tbl_grant) begin
+      table_granted <= 1'b1;
+    end
+  end
+
   // In reset, and while the ring is in reset, the edge detector and ack
-  // follow req, so no edge is left over when either reset ends.
+  // follow req, so no edge is left over when either reset ends. A request
+  // acknowledged here is reported as executed only if it was, and one
+  // already acknowledged keeps its status while its ack crosses.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_seen    <= request_sync;
       main_ack_toggle <= request_sync;
-      main_ack_ok     <= 1'b0;
+      if (table_busy) begin
+        main_ack_ok <= tbl_write && (table_granted || tbl_grant);
+      end else if (request_sync != main_ack_toggle) begin
+        main_ack_ok <= 1'b0;
+      end
       table_busy      <= 1'b0;
       tbl_req         <= 1'b0;
     end else if (table_busy) begin

@@ -39,38 +39,48 @@ module opd_deinterleaver (
   localparam logic [1:0]  CW_SIGA     = 2'd2;
 
   localparam int          QUEUE_DEPTH = 4;
+  localparam int          PAIRS       = 26;
 
-  // Data subcarrier of coded bit j, 48 coded bits
-  function automatic logic [5:0] carrier48(input logic [5:0] j);
-    return 6'(3 * j[3:0]) + 6'(j[5:4]);
+  // Coded bit of data subcarrier d, 48 coded bits
+  function automatic logic [5:0] coded48(input logic [5:0] d);
+    logic [5:0] column;
+    column = d % 6'd3;
+    return 6'(16 * column) + (d / 6'd3);
   endfunction
 
-  // Data subcarrier of coded bit j, 52 coded bits
-  function automatic logic [5:0] carrier52(input logic [5:0] j);
-    logic [1:0] row;
-    logic [5:0] column;
-    row    = 2'(j >= 6'd13) + 2'(j >= 6'd26) + 2'(j >= 6'd39);
-    column = j - 6'(13 * row);
-    return 6'(4 * column) + 6'(row);
+  // Coded bit of data subcarrier d, 52 coded bits
+  function automatic logic [5:0] coded52(input logic [5:0] d);
+    return 6'(13 * d[1:0]) + 6'(d[5:2]);
   endfunction
 
   // ===========================================================================
   // Soft-bit store
   // ===========================================================================
 
-  // Subchannel, region, data subcarrier
-  logic [3:0][1:0][51:0][4:0]  store;
-  logic [3:0][1:0]             busy;
-  logic [3:0]                  dropped;
-  logic                        write_region;
-  logic                        write_blocked;
+  // Soft bits are kept in coded order, as pairs of coded bits 2t and 2t+1, so
+  // that a read step selects one pair without deinterleaving.
+  logic [4:0]   store_even [4][2][PAIRS];
+  logic [4:0]   store_odd  [4][2][PAIRS];
+  logic [3:0]   region0_busy;
+  logic [3:0]   region1_busy;
+  logic [3:0]   dropped;
+  logic         write_region;
+  logic         write_blocked;
+  logic [5:0]   write_coded;
+  logic [4:0]   write_pair;
 
   assign write_region  = (soft_kind == KIND_SIGA2);
-  assign write_blocked = busy[soft_sub][write_region];
+  assign write_blocked = write_region ? region1_busy[soft_sub] : region0_busy[soft_sub];
+  assign write_coded   = (soft_kind == KIND_SIGA1 || soft_kind == KIND_SIGA2) ? coded52(soft_carrier) : coded48(soft_carrier);
+  assign write_pair    = write_coded[5:1];
 
   always_ff @(posedge clk) begin
     if (soft_valid && !write_blocked) begin
-      store[soft_sub][write_region][soft_carrier] <= soft_value;
+      if (write_coded[0]) begin
+        store_odd[soft_sub][write_region][write_pair] <= soft_value;
+      end else begin
+        store_even[soft_sub][write_region][write_pair] <= soft_value;
+      end
     end
   end
 
@@ -78,7 +88,8 @@ module opd_deinterleaver (
   // Ready queue
   // ===========================================================================
 
-  logic [QUEUE_DEPTH-1:0][3:0]  queue_entry;
+  logic [3:0]                   queue_entry [QUEUE_DEPTH];
+  logic [3:0]                   queue_head;
   logic [1:0]                   queue_write;
   logic [1:0]                   queue_read;
   logic [2:0]                   queue_count;
@@ -93,17 +104,13 @@ module opd_deinterleaver (
 
   assign complete      = symbol_done && (symbol_kind == KIND_LSIG || symbol_kind == KIND_RLSIG || symbol_kind == KIND_SIGA2);
   assign complete_siga = (symbol_kind == KIND_SIGA2);
-  assign complete_free = !dropped[symbol_sub] && !busy[symbol_sub][0] && !(complete_siga && busy[symbol_sub][1]);
+  assign complete_free = !dropped[symbol_sub] && !region0_busy[symbol_sub] && !(complete_siga && region1_busy[symbol_sub]);
   assign queue_push    = complete && complete_free;
   assign queue_pop     = cw_accept && cw_valid;
 
-  always_comb begin
-    case (symbol_kind)
-      KIND_LSIG:  done_kind = CW_LSIG;
-      KIND_RLSIG: done_kind = CW_RLSIG;
-      default:    done_kind = CW_SIGA;
-    endcase
-  end
+  assign done_kind = (symbol_kind == KIND_LSIG)  ? CW_LSIG
+                   : (symbol_kind == KIND_RLSIG) ? CW_RLSIG
+                   :                               CW_SIGA;
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
@@ -111,10 +118,11 @@ module opd_deinterleaver (
     end
   end
 
-  assign cw_valid = (queue_count != 3'd0);
-  assign cw_sub   = queue_entry[queue_read][3:2];
-  assign cw_kind  = queue_entry[queue_read][1:0];
-  assign cw_steps = (cw_kind == CW_SIGA) ? 6'd52 : 6'd24;
+  assign queue_head = queue_entry[queue_read];
+  assign cw_valid   = (queue_count != 3'd0);
+  assign cw_sub     = queue_head[3:2];
+  assign cw_kind    = queue_head[1:0];
+  assign cw_steps   = (cw_kind == CW_SIGA) ? 6'd52 : 6'd24;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,19 +153,20 @@ module opd_deinterleaver (
   // symbol period between uses, so this only guards a codeword that is still waiting.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= '0;
-      dropped <= '0;
+      region0_busy <= 4'd0;
+      region1_busy <= 4'd0;
+      dropped      <= 4'd0;
     end else begin
       if (cw_done) begin
-        busy[current_sub][0] <= 1'b0;
+        region0_busy[current_sub] <= 1'b0;
         if (current_kind == CW_SIGA) begin
-          busy[current_sub][1] <= 1'b0;
+          region1_busy[current_sub] <= 1'b0;
         end
       end
       if (queue_push) begin
-        busy[symbol_sub][0] <= 1'b1;
+        region0_busy[symbol_sub] <= 1'b1;
         if (complete_siga) begin
-          busy[symbol_sub][1] <= 1'b1;
+          region1_busy[symbol_sub] <= 1'b1;
         end
       end
       if (symbol_done && symbol_kind != KIND_SIGA1) begin
@@ -170,38 +179,23 @@ module opd_deinterleaver (
   end
 
   // ===========================================================================
-  // Deinterleaved read
+  // Coded-order read
   // ===========================================================================
 
-  logic               read_region;
-  logic [5:0]         read_step;
-  logic [5:0]         carrier_a;
-  logic [5:0]         carrier_b;
-  logic [51:0][4:0]   read_words;
+  logic         read_region;
+  logic [4:0]   read_pair;
 
   // Coded bits 52 to 103 of a signal field start at step 26 in region 1.
   assign read_region = (current_kind == CW_SIGA) && (rd_step >= 6'd26);
-  assign read_step   = read_region ? rd_step - 6'd26 : rd_step;
-
-  always_comb begin
-    if (current_kind == CW_SIGA) begin
-      carrier_a = carrier52({read_step[4:0], 1'b0});
-      carrier_b = carrier52({read_step[4:0], 1'b1});
-    end else begin
-      carrier_a = carrier48({read_step[4:0], 1'b0});
-      carrier_b = carrier48({read_step[4:0], 1'b1});
-    end
-  end
-
-  assign read_words = store[current_sub][read_region];
+  assign read_pair   = read_region ? 5'(rd_step - 6'd26) : rd_step[4:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       soft_a <= 5'd0;
       soft_b <= 5'd0;
     end else if (rd_en) begin
-      soft_a <= read_words[carrier_a];
-      soft_b <= read_words[carrier_b];
+      soft_a <= store_even[current_sub][read_region][read_pair];
+      soft_b <= store_odd[current_sub][read_region][read_pair];
     end
   end
 

@@ -68,6 +68,7 @@ module skagway_opd #(
   logic             tbl_write;
   logic [5:0]       tbl_color;
   logic [27:0]      tbl_wdata;
+  logic             tbl_grant;
   logic             tbl_ack;
   logic [27:0]      tbl_rdata;
 
@@ -398,6 +399,7 @@ module skagway_opd #(
     .tbl_write     (tbl_write),
     .tbl_color     (tbl_color),
     .tbl_wdata     (tbl_wdata),
+    .tbl_grant     (tbl_grant),
     .tbl_ack       (tbl_ack),
     .tbl_rdata     (tbl_rdata),
     .verdict_valid (verdict_valid),
@@ -454,6 +456,7 @@ module skagway_opd #(
     .tbl_write           (tbl_write),
     .tbl_color           (tbl_color),
     .tbl_wdata           (tbl_wdata),
+    .tbl_grant           (tbl_grant),
     .tbl_ack             (tbl_ack),
     .tbl_rdata           (tbl_rdata)
   );

@@ -74,6 +74,7 @@ module opd_tb;
     logic [31:0] in_clk;
   } frame_t;
 
+  // Merge state of one cycle, with the other outcome (b) while an OWN write is open
   typedef struct packed {
     logic       active;
     logic       open;
@@ -171,7 +172,7 @@ module opd_tb;
   always @(posedge ring_clk) ring_count <= ring_count + 1;
 
   // ===========================================================================
-  // Verdict and failure
+  // Pass, failure and watchdog
   // ===========================================================================
 
   bit    failed    = 1'b0;
@@ -497,6 +498,8 @@ module opd_tb;
   // ===========================================================================
 
   int main_reset_request = 0;
+  int main_reset_cycle   = -1;
+  int main_reset_length  = 0;
   int refused_beats      = 0;
   int moved_beats        = 0;
   int first_commands     = 0;
@@ -568,6 +571,10 @@ module opd_tb;
       play_events(now);
 
     // Main reset pin, and the synchronizer's release two edges after it rises
+    if (c == main_reset_cycle) begin
+      main_reset_request = main_reset_length;
+      main_reset_cycle   = -1;
+    end
     if (main_reset_request > 0) begin
       rst_n              = 1'b0;
       if (!main_low || c >= main_release_at)
@@ -590,7 +597,8 @@ module opd_tb;
         queue_readback();
     end
 
-    // Sample stream: every beat offered in reset must be refused
+    // Sample stream. A beat is offered in every cycle of a reset and must be
+    // refused, and the next file beat moves up to the first cycle after it.
     s_axis_tvalid    = 1'b0;
     real_history[c & 63] = 1'b0;
     if (!main_active) begin
@@ -822,24 +830,26 @@ module opd_tb;
   // Ring driver
   // ===========================================================================
 
-  frame_t ring_hi [$];
-  frame_t ring_lo [$];
+  // File groups and directed commands go first, reads after verdicts last
+  frame_t ring_hi     [$];
+  frame_t ring_lo     [$];
   frame_t ring_flight [$];
   frame_t tx_frame;
-  int     tx_index     = 0;
-  int     tx_idle      = RING_GAP;
-  int     frame_serial = 0;
-  int     ring_rise_at = 1 << 30;
-  int     ring_first_at = -1;
+
+  int     tx_index          = 0;
+  int     tx_idle           = RING_GAP;
+  int     frame_serial      = 0;
+  int     ring_rise_at      = 1 << 30;
+  int     ring_first_at     = -1;
   int     ring_reset_cycle  = -1;
   int     ring_reset_length = 0;
-  bit     ring_low     = 1'b1;
-  bit     ring_check_on = 1'b0;
+  bit     ring_low          = 1'b1;
+  bit     ring_check_on     = 1'b0;
 
-  // Start a chosen frame in a chosen ring cycle, for the race sweeps
-  bit     timed_armed  = 1'b0;
-  int     timed_cycle  = 0;
-  int     timed_clk    = 0;
+  // A chosen frame in a chosen ring cycle, for the race sweeps
+  bit     timed_armed = 1'b0;
+  int     timed_cycle = 0;
+  int     timed_clk   = 0;
   frame_t timed_frame;
 
   logic [2:0]  frame_status [MAX_FRAMES];
@@ -1202,13 +1212,19 @@ module opd_tb;
           CMD_REG_WRITE, CMD_TABLE_WRITE: begin
             if (data != f.data)
               fail($sformatf("write frame %0d left with data %08h, sent %08h", f.id, data, f.data));
-            if (f.control[1:0] == CMD_TABLE_WRITE) begin
-              if (mixed) begin
-                table_applied(f);
-                valid_unsure[f.address[5:0]] = 1'b1;
-              end else begin
-                table_applied(f);
+            // Done with the reset still held means done before it, so only
+            // the table word, which no reset clears, is left of the write
+            if (mixed && !main_active) begin
+              frame_closed(f);
+              if (f.control[1:0] == CMD_TABLE_WRITE) begin
+                table_word[f.address[5:0]]   = f.data[27:0];
+                table_known[f.address[5:0]]  = 1'b1;
+                table_alt_on[f.address[5:0]] = 1'b0;
               end
+            end else if (f.control[1:0] == CMD_TABLE_WRITE) begin
+              table_applied(f);
+              if (mixed)
+                valid_unsure[f.address[5:0]] = 1'b1;
             end else if (mixed) begin
               write_unsure(f);
             end else begin
@@ -1335,13 +1351,6 @@ module opd_tb;
       fail($sformatf("table read of color %0d ended with status %0d", color, status));
   endtask
 
-  task automatic expect_register(logic [7:0] address, logic [31:0] expected, string what);
-    logic [31:0] reply;
-    read_register(address, reply);
-    if (reply != expected)
-      fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, reply, expected));
-  endtask
-
   // ===========================================================================
   // Bring-up and case playback
   // ===========================================================================
@@ -1400,6 +1409,7 @@ module opd_tb;
       if (status != FRAME_DONE)
         fail($sformatf("ring group 0 command %0d ended with status %0d", i, status));
     end
+    // Cycle 0 of the case begins at this edge
     @(posedge clk);
     #0.05;
     case_base  = clk_count;
@@ -1489,6 +1499,8 @@ module opd_tb;
     casc_mode = 0;
   endtask
 
+  // Each subchannel's rate over its own span, so the phase between them
+  // does not enter the figure
   task automatic print_figures();
     real rate;
     rate = 0.0;
@@ -1543,6 +1555,54 @@ module opd_tb;
     $display("reset_main: %0d main resets, %0d verdicts, %0d beats refused in reset, %0d beats and %0d commands in the first cycle after it",
              count_events(8'd1), record_count[0] + record_count[1] + record_count[2] + record_count[3],
              refused_beats, moved_beats, first_commands);
+    sweep_main_reset();
+  endtask
+
+  // rst_n falls at every point of a table write's handshake. Done must mean
+  // that the word was written, refused that it was not, and the write must
+  // not come back once the reset ends (its valid bit stays clear).
+  task automatic sweep_main_reset();
+    int done;
+    int refused;
+    done    = 0;
+    refused = 0;
+    watchdog_ns = $realtime + 3.0e5;
+    write_table(6'd20, 28'h00A_1234);
+    for (int offset = 50; offset <= 110; offset += 2) begin
+      int          start;
+      logic [27:0] old_word;
+      logic [31:0] reply;
+      logic [2:0]  status;
+      old_word = table_word[20];
+      ring_idle();
+      wait_ring_cycles(2);
+      start             = ring_count + 6;
+      timed_frame       = new_frame(0, {2'b00, CMD_TABLE_WRITE}, 8'd20, 32'h00B0_0000 + 32'(offset), USE_PLAIN);
+      timed_cycle       = start;
+      timed_armed       = 1'b1;
+      main_reset_length = 260;
+      main_reset_cycle  = clk_cycle_at_ring(start) + offset;
+      while (main_reset_cycle >= 0 || main_reset_request > 0 || !main_active)
+        @(posedge clk);
+      ring_idle();
+      status   = frame_status[timed_frame.id];
+      done    += int'(status == FRAME_DONE);
+      refused += int'(status == FRAME_NACK);
+      read_register(REG_VALID_LO, reply);
+      if (reply[20])
+        fail($sformatf("table write cut by rst_n %0d cycles after its first byte came back after the reset",
+                       offset));
+      read_table(6'd20, reply);
+      if (status == FRAME_DONE && reply[27:0] != timed_frame.data[27:0])
+        fail($sformatf("table write done as rst_n fell %0d cycles after its first byte, but the table holds %07h, not %07h",
+                       offset, reply[27:0], timed_frame.data[27:0]));
+      if (status == FRAME_NACK && reply[27:0] != old_word)
+        fail($sformatf("table write refused as rst_n fell %0d cycles after its first byte, but the table holds it (%07h, was %07h)",
+                       offset, reply[27:0], old_word));
+    end
+    $display("reset_main: table writes cut by rst_n: %0d done, %0d refused", done, refused);
+    if (done == 0 || refused == 0)
+      fail("the rst_n sweep did not cross a table write's handshake");
   endtask
 
   task automatic run_reset_ring();
