@@ -56,6 +56,30 @@ def exponent_second(p):
     return (p & 3) * [0, 2, 1, 3][p >> 2] * 4
 
 
+# Second twiddle as shift-and-add terms. With A = Wc and B = -Ws the products
+# are y.I = A*x.I + B*x.Q and y.Q = A*x.Q - B*x.I. The major term carries the
+# larger magnitude, x.Q when swapped, and the magnitudes select the mode.
+MODES = {(1024, 0): 0, (946, 392): 1, (724, 724): 2}
+
+
+def second_control(p):
+    """Mode, swap and the signs of the major and minor terms of entry p."""
+    cosine, sine = twiddle(exponent_second(p))
+    a, b = cosine, -sine
+    swap = abs(b) > abs(a)
+    major, minor = (b, a) if swap else (a, b)
+    mode = MODES[(abs(major), abs(minor))]
+    return mode, int(swap), int(major < 0), int(minor < 0)
+
+
+def second_weights(mode, swap, negate_major, negate_minor):
+    """A and B rebuilt from a control entry, as the lane uses it."""
+    major, minor = [key for key, value in MODES.items() if value == mode][0]
+    major = -major if negate_major else major
+    minor = -minor if negate_minor else minor
+    return (minor, major) if swap else (major, minor)
+
+
 # -----------------------------------------------------------------------------
 # Text
 # -----------------------------------------------------------------------------
@@ -83,18 +107,35 @@ def table(name, pairs, width, signed, per_line=4):
     return lines
 
 
+def fields(name, entries, widths, per_line=4):
+    """Entries of unsigned fields in index order, entry 0 leftmost at bit 0."""
+    items = ["{" + ", ".join(f"{width}'d{value}" for value, width in zip(entry, widths)) + "}"
+             for entry in entries]
+    lines = [f"localparam logic [0:{len(entries) * sum(widths) - 1}] {name} = {{"]
+    for first in range(0, len(items), per_line):
+        row = items[first:first + per_line]
+        last = first + per_line >= len(items)
+        lines.append(f"{INDENT}{', '.join(row)}{'' if last else ','}")
+    lines.append("};")
+    return lines
+
+
 def tables():
     for p in range(256):
         if rotator_quarter(p) != rotator_full(p):
             sys.exit(f"quarter-wave entry {p} differs from the full table")
+    for p in range(16):
+        cosine, sine = twiddle(exponent_second(p))
+        if second_weights(*second_control(p)) != (cosine, -sine):
+            sys.exit(f"second twiddle entry {p} differs from its weight")
 
     blocks = [
         table("ROTATOR_QUARTER",
               [(quarter_sine(64 - r), quarter_sine(r)) for r in range(64)], 11, False),
         table("TWIDDLE_FIRST",
               [twiddle(exponent_first(p)) for p in range(64)], 12, True),
-        table("TWIDDLE_SECOND",
-              [twiddle(exponent_second(p)) for p in range(16)], 12, True),
+        fields("TWIDDLE_SECOND",
+               [second_control(p) for p in range(16)], [2, 1, 1, 1]),
     ]
     text = []
     for block in blocks:
