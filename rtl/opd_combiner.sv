@@ -151,8 +151,7 @@ module opd_combiner #(
     return clamp_estimate(negative ? -value : value);
   endfunction
 
-  // RLSIG EXTRA tones: H(v * (Y_L + Y_R)) in one adder, because it sits on the
-  // path from the estimate SRAM back to its own write data. For v = -1 the
+  // RLSIG EXTRA tones: H(v * (Y_L + Y_R)) in one adder. For v = -1 the
   // estimate is (~Y_L + ~Y_R + 3) >>> 1, which needs 14 bits.
   function automatic logic [11:0] repeated_estimate(input logic [11:0] left,
                                                     input logic [11:0] right,
@@ -249,11 +248,16 @@ module opd_combiner #(
   logic                               s0_update;
   logic                               s0_read;
   logic                               s0_write;
+  logic                               s0_late_write;
   logic                               s0_advance;
   logic [5:0]                         last_tag;
   logic                               last_was_end;
   logic                               s1_valid;
+  stage_t                             s1_stage;
   logic                               s1_write;
+  logic                               s1_late_write;
+  logic                               s1_same_word;
+  logic                               s2_late_write;
 
   assign s0_stage.slot       = s0_entry.slot;
   assign s0_stage.first      = s0_first;
@@ -267,10 +271,18 @@ module opd_combiner #(
   assign s0_read   = s0_stage.combine
                   || (TWO_PASS && s0_update && s0_entry.slot.pass)
                   || (s0_extra && s0_entry.slot.kind == KIND_RLSIG);
-  assign s0_write  = s0_update;
+  assign s0_late_write = s0_extra && (s0_entry.slot.kind == KIND_RLSIG);
+  assign s0_write      = s0_update && !s0_late_write;
 
-  // A write in stage 1 owns the port, so a read waits a cycle behind it.
-  assign s0_advance = s0_valid && !(s0_read && s1_write);
+  // RLSIG EXTRA tones write from stage 2, a cycle after the other updates, so
+  // the word read for them is registered before the sum. A read waits while a
+  // write owns the port or stage 1 holds a late write to the same word, and an
+  // update waits while a late write would take the port in its write cycle.
+  // Reads and writes thus reach the port in queue order.
+  assign s1_same_word = ({s1_stage.slot.sub, s1_stage.slot.bin} == {s0_entry.slot.sub, s0_entry.slot.bin});
+  assign s0_advance   = s0_valid
+                     && !(s0_read && (s1_write || s2_late_write || (s1_late_write && s1_same_word)))
+                     && !(s0_write && s1_late_write);
   assign queue_pop  = (queue_count != 4'd0) && (!s0_valid || s0_advance);
 
   always_ff @(posedge clk) begin
@@ -300,32 +312,28 @@ module opd_combiner #(
   // Stage 1: estimate write
   // ===========================================================================
 
-  stage_t                             s1_stage;
   logic [FFT_LANES-1:0][11:0]         s1_y_i;
   logic [FFT_LANES-1:0][11:0]         s1_y_q;
   logic                               s1_negative;
-  logic                               s1_rlsig;
-  logic [1:0]                         s1_extra;
   logic [FFT_LANES-1:0][11:0]         s1_kept_i;
   logic [FFT_LANES-1:0][11:0]         s1_kept_q;
   logic [FFT_LANES-1:0][11:0]         s1_ltf_i;
   logic [FFT_LANES-1:0][11:0]         s1_ltf_q;
-  logic [FFT_LANES-1:0][11:0]         s1_h_i;
-  logic [FFT_LANES-1:0][11:0]         s1_h_q;
   logic [FFT_LANES-1:0][23:0]         s1_estimate;
-  logic                               ram_ce;
-  logic                               ram_we;
-  logic [7:0]                         ram_addr;
-  logic [127:0]                       ram_wdata;
+  logic [127:0]                       s1_word;
   logic [127:0]                       ram_rdata;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s1_valid <= 1'b0;
-      s1_write <= 1'b0;
+      s1_valid      <= 1'b0;
+      s1_write      <= 1'b0;
+      s1_late_write <= 1'b0;
+      s2_late_write <= 1'b0;
     end else begin
-      s1_valid <= s0_advance;
-      s1_write <= s0_advance && s0_write;
+      s1_valid      <= s0_advance;
+      s1_write      <= s0_advance && s0_write;
+      s1_late_write <= s0_advance && s0_late_write;
+      s2_late_write <= s1_late_write;
     end
   end
 
@@ -335,46 +343,24 @@ module opd_combiner #(
     s1_y_q   <= s0_entry.y_q;
   end
 
-  // v is -1 on tones -28, -27 and 27
-  assign s1_rlsig    = (s1_stage.slot.kind == KIND_RLSIG);
-  assign s1_extra    = extra_index(s1_stage.slot.bin);
-  assign s1_negative = (s1_stage.slot.kind == KIND_LTF) ? ltf_negative(s1_stage.slot.bin)
-                     : s1_rlsig && (s1_extra != 2'd3);
+  assign s1_negative = (s1_stage.slot.kind == KIND_LTF) && ltf_negative(s1_stage.slot.bin);
 
-  // RLSIG EXTRA tones add Y_L from the word just read.
   for (genvar lane = 0; lane < FFT_LANES; lane++) begin : gen_estimate
     assign s1_kept_i[lane]   = ram_rdata[24 * antenna(s1_stage.slot.pass, lane) +: 12];
     assign s1_kept_q[lane]   = ram_rdata[24 * antenna(s1_stage.slot.pass, lane) + 12 +: 12];
     assign s1_ltf_i[lane]    = direct_estimate(s1_y_i[lane], s1_negative);
     assign s1_ltf_q[lane]    = direct_estimate(s1_y_q[lane], s1_negative);
-    assign s1_h_i[lane]      = s1_rlsig ? repeated_estimate(s1_kept_i[lane], s1_y_i[lane], s1_negative) : s1_ltf_i[lane];
-    assign s1_h_q[lane]      = s1_rlsig ? repeated_estimate(s1_kept_q[lane], s1_y_q[lane], s1_negative) : s1_ltf_q[lane];
-    assign s1_estimate[lane] = {s1_h_q[lane], s1_h_i[lane]};
+    assign s1_estimate[lane] = {s1_ltf_q[lane], s1_ltf_i[lane]};
   end
 
   // Estimate word, keeping the antennas of the other pass
   if (TWO_PASS) begin : gen_two_pass_word
-    assign ram_wdata[127:96] = 32'd0;
-    assign ram_wdata[95:48]  = s1_stage.slot.pass ? s1_estimate
-                             : s1_rlsig           ? ram_rdata[95:48]
-                             :                      48'd0;
-    assign ram_wdata[47:0]   = s1_stage.slot.pass ? ram_rdata[47:0] : s1_estimate;
+    assign s1_word[127:96] = 32'd0;
+    assign s1_word[95:48]  = s1_stage.slot.pass ? s1_estimate : 48'd0;
+    assign s1_word[47:0]   = s1_stage.slot.pass ? ram_rdata[47:0] : s1_estimate;
   end else begin : gen_one_pass_word
-    assign ram_wdata = {32'd0, s1_estimate};
+    assign s1_word = {32'd0, s1_estimate};
   end
-
-  assign ram_we   = s1_write;
-  assign ram_ce   = s1_write || (s0_valid && s0_read);
-  assign ram_addr = s1_write ? {s1_stage.slot.sub, s1_stage.slot.bin} : {s0_entry.slot.sub, s0_entry.slot.bin};
-
-  opd_sram_256x128 u_chan_est (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (ram_wdata),
-    .rdata (ram_rdata)
-  );
 
   // ===========================================================================
   // Stage 2: products
@@ -386,6 +372,11 @@ module opd_combiner #(
   logic [FFT_LANES-1:0][11:0]         s2_h_q;
   logic [FFT_LANES-1:0][11:0]         s2_y_i;
   logic [FFT_LANES-1:0][11:0]         s2_y_q;
+  logic                               s2_negative;
+  logic [FFT_LANES-1:0][11:0]         s2_repeated_i;
+  logic [FFT_LANES-1:0][11:0]         s2_repeated_q;
+  logic [FFT_LANES-1:0][23:0]         s2_estimate;
+  logic [127:0]                       s2_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -410,6 +401,58 @@ module opd_combiner #(
       s2_y_q <= s1_y_q;
     end
   end
+
+  // ===========================================================================
+  // Stage 2: RLSIG estimate write
+  // ===========================================================================
+
+  // An RLSIG EXTRA tone holds Y_L in s2_h and Y_R in s2_y. v is -1 on tones
+  // -28, -27 and 27.
+  assign s2_negative = (extra_index(s2_stage.slot.bin) != 2'd3);
+
+  for (genvar lane = 0; lane < FFT_LANES; lane++) begin : gen_repeated
+    assign s2_repeated_i[lane] = repeated_estimate(s2_h_i[lane], s2_y_i[lane], s2_negative);
+    assign s2_repeated_q[lane] = repeated_estimate(s2_h_q[lane], s2_y_q[lane], s2_negative);
+    assign s2_estimate[lane]   = {s2_repeated_q[lane], s2_repeated_i[lane]};
+  end
+
+  // Estimate word, keeping the antennas of the other pass
+  if (TWO_PASS) begin : gen_two_pass_late_word
+    logic [47:0]  other;
+
+    always_ff @(posedge gated_clk) begin
+      other <= s1_stage.slot.pass ? ram_rdata[47:0] : ram_rdata[95:48];
+    end
+
+    assign s2_word = s2_stage.slot.pass ? {32'd0, s2_estimate, other} : {32'd0, other, s2_estimate};
+  end else begin : gen_one_pass_late_word
+    assign s2_word = {32'd0, s2_estimate};
+  end
+
+  // ===========================================================================
+  // Estimate SRAM port
+  // ===========================================================================
+
+  logic                               ram_ce;
+  logic                               ram_we;
+  logic [7:0]                         ram_addr;
+  logic [127:0]                       ram_wdata;
+
+  assign ram_we    = s1_write || s2_late_write;
+  assign ram_ce    = ram_we || (s0_advance && s0_read);
+  assign ram_wdata = s2_late_write ? s2_word : s1_word;
+  assign ram_addr  = s2_late_write ? {s2_stage.slot.sub, s2_stage.slot.bin}
+                   : s1_write      ? {s1_stage.slot.sub, s1_stage.slot.bin}
+                   :                 {s0_entry.slot.sub, s0_entry.slot.bin};
+
+  opd_sram_256x128 u_chan_est (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (ram_wdata),
+    .rdata (ram_rdata)
+  );
 
   // ===========================================================================
   // Stage 3: product sums

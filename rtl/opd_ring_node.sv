@@ -30,7 +30,6 @@ module opd_ring_node (
   // 1, and the output bytes are registered, so the byte loaded at 14 leaves
   // in the 15th cycle after the first byte arrived.
 
-  localparam logic [4:0] LAST_BYTE_IN   = 5'd6;
   localparam logic [4:0] EXECUTE        = 5'd7;
   localparam logic [4:0] ACK_DEADLINE   = 5'd14;
   localparam logic [4:0] FIRST_BYTE_OUT = 5'd14;
@@ -169,11 +168,17 @@ module opd_ring_node (
 
   // A read replaces DATA with the value read, a write leaves it as sent
   always_ff @(posedge ring_clk) begin
-    if (timer >= 5'd3 && timer <= LAST_BYTE_IN) begin
-      data[8 * (timer - 5'd3) +: 8] <= ring_in_data;
-    end else if (complete && !ring_cmd[0]) begin
-      data <= main_rdata;
-    end
+    case (timer)
+      5'd3:    data[7:0]   <= ring_in_data;
+      5'd4:    data[15:8]  <= ring_in_data;
+      5'd5:    data[23:16] <= ring_in_data;
+      5'd6:    data[31:24] <= ring_in_data;
+      default: begin
+        if (complete && !ring_cmd[0]) begin
+          data <= main_rdata;
+        end
+      end
+    endcase
   end
 
   // ===========================================================================
