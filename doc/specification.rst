@@ -389,10 +389,11 @@ EXTRA tones of SIGA1 and SIGA2 are also captured for read-back
 7.1 Deinterleaving
 ------------------
 
-The deinterleaver keeps, for each subchannel, two regions of 52 soft bits,
-stored by data subcarrier. LSIG and RLSIG use region 0 (48 soft bits). SIGA1
-uses region 0 and SIGA2 region 1. Coded bit j of a symbol lies on data
-subcarrier::
+The deinterleaver keeps, for each subchannel, two regions of 52 soft bits.
+LSIG and RLSIG use region 0 (48 soft bits). SIGA1 uses region 0 and SIGA2
+region 1. Each soft bit is stored at its coded-bit position as it arrives, so
+the decoder reads the pair of a trellis step in one access. Coded bit j of a
+symbol lies on data subcarrier::
 
    d = 3*(j mod 16) + floor(j/16)      (48 coded bits)
    d = 4*(j mod 13) + floor(j/13)      (52 coded bits)
@@ -434,8 +435,10 @@ to the survivor register file at address t. The comparison by the sign of a
 7-bit difference is right only while the two candidates differ by at most 63.
 The largest spread of the 64 metrics plus the largest branch metric, for this
 code and this metric, is computed by the reference model's bound script and
-is given in 7.3. The testbench asserts the candidate difference in every
-add-compare-select.
+is given in 7.3. An assertion in the decoder checks the candidate difference
+in every add-compare-select against metrics kept without wrap-around, and the
+reference model makes the same check. The testbench cannot see inside the
+block, so it runs the cases that drive the difference to its bound.
 
 After the last step, traceback starts from state 0 (the six tail bits are
 zero). For t from the last step down to 0, with the word of step t::
