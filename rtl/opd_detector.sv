@@ -147,7 +147,9 @@ module opd_detector (
 
   // Reads n-16, n-32, n-64 and n-128 land alternately in word_a and word_b.
   // The third read may only be granted once operation 10 has run, so that
-  // n-64 replaces n-16 in word_a after its last use by operation 11.
+  // n-64 replaces n-16 in word_a after its last use by operation 11. A sample
+  // from before the first one after reset reads as zero, which is applied
+  // to the selected antenna rather than to the whole word.
   logic [2:0]           read_count;
   logic [2:0]           capture_count;
   logic [4:0]           op_index;
@@ -156,6 +158,8 @@ module opd_detector (
   logic [63:0]          read_bytes;
   logic [63:0]          word_a;
   logic [63:0]          word_b;
+  logic                 word_a_exists;
+  logic                 word_b_exists;
   logic                 word_a_clk;
   logic                 word_b_clk;
 
@@ -200,13 +204,14 @@ module opd_detector (
     .gated_clk   (word_b_clk)
   );
 
-  // Samples from before the first one after reset read as zero
   always_ff @(posedge word_a_clk) begin
-    word_a <= history_exists[capture_count[1:0]] ? read_bytes : 64'd0;
+    word_a        <= read_bytes;
+    word_a_exists <= history_exists[capture_count[1:0]];
   end
 
   always_ff @(posedge word_b_clk) begin
-    word_b <= history_exists[capture_count[1:0]] ? read_bytes : 64'd0;
+    word_b        <= read_bytes;
+    word_b_exists <= history_exists[capture_count[1:0]];
   end
 
   // ---------------------------------------------------------------------------
@@ -239,13 +244,15 @@ module opd_detector (
   assign op_cross    = (op_group == GROUP_C16_SUB) | (op_group == GROUP_C64_SUB);
 
   assign antenna_now = head_data[16*op_antenna +: 16];
-  assign antenna_a   = word_a[16*op_antenna +: 16];
-  assign antenna_b   = word_b[16*op_antenna +: 16];
+  assign antenna_a   = word_a[16*op_antenna +: 16] & {16{word_a_exists}};
+  assign antenna_b   = word_b[16*op_antenna +: 16] & {16{word_b_exists}};
 
-  assign left_i      = op_cross ? antenna_a[7:0]  : antenna_now[7:0];
-  assign left_q      = op_cross ? antenna_a[15:8] : antenna_now[15:8];
-  assign right_i     = op_cross ? antenna_b[7:0]  : antenna_a[7:0];
-  assign right_q     = op_cross ? antenna_b[15:8] : antenna_a[15:8];
+  // A leaving term takes both operands with I and Q swapped, which negates
+  // its imaginary part and keeps its real part
+  assign left_i      = op_cross ? antenna_a[15:8] : antenna_now[7:0];
+  assign left_q      = op_cross ? antenna_a[7:0]  : antenna_now[15:8];
+  assign right_i     = op_cross ? antenna_b[15:8] : antenna_a[7:0];
+  assign right_q     = op_cross ? antenna_b[7:0]  : antenna_a[15:8];
 
   always_ff @(posedge sample_clk) begin
     if (!rst_n || sample_done) begin
@@ -363,8 +370,7 @@ module opd_detector (
   always_ff @(posedge sample_clk) begin
     term_group <= product_group;
     term_i     <= signed'(addend_0 + addend_1 + addend_2 + addend_3 + carry_in);
-    term_q     <= (product_subtract ? 17'(product_3) : 17'(product_2))
-                  - (product_subtract ? 17'(product_2) : 17'(product_3));
+    term_q     <= 17'(product_2) - 17'(product_3);
   end
 
   // ---------------------------------------------------------------------------
@@ -372,7 +378,10 @@ module opd_detector (
   // ---------------------------------------------------------------------------
 
   // Modulo arithmetic keeps the sums exact, since every final value fits
-  // even where an intermediate one would not.
+  // even where an intermediate one would not. A term goes into one sum per
+  // cycle, so one 26-bit adder per component serves all of them and each
+  // sum loads on its own gate. The low bits of the wide sum are the sum of
+  // the narrower register.
   logic signed [23:0]   c16_i;
   logic signed [23:0]   c16_q;
   logic signed [22:0]   p16;
@@ -381,24 +390,70 @@ module opd_detector (
   logic                 into_c16;
   logic                 into_p16;
   logic                 into_c64;
+  logic [25:0]          base_i;
+  logic [25:0]          base_q;
+  logic [25:0]          sum_i;
+  logic [25:0]          sum_q;
+  logic                 c16_clk;
+  logic                 p16_clk;
+  logic                 c64_clk;
 
   assign into_c16 = term_valid & ((term_group == GROUP_C16_ADD) | (term_group == GROUP_C16_SUB));
   assign into_p16 = term_valid & (term_group == GROUP_P16);
   assign into_c64 = term_valid & ((term_group == GROUP_C64_ADD) | (term_group == GROUP_C64_SUB));
 
-  always_ff @(posedge sample_clk) begin
+  assign base_i = into_c16 ? 26'(c16_i) : (into_p16 ? 26'(p16) : 26'(c64_i));
+  assign base_q = into_c16 ? 26'(c16_q) : 26'(c64_q);
+  assign sum_i  = base_i + 26'(term_i);
+  assign sum_q  = base_q + 26'(term_q);
+
+  // The gates also open in reset, because the sums reset synchronously
+  opd_clock_gate u_cg_c16 (
+    .clk         (clk),
+    .enable      (into_c16 | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (c16_clk)
+  );
+
+  opd_clock_gate u_cg_p16 (
+    .clk         (clk),
+    .enable      (into_p16 | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (p16_clk)
+  );
+
+  opd_clock_gate u_cg_c64 (
+    .clk         (clk),
+    .enable      (into_c64 | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (c64_clk)
+  );
+
+  always_ff @(posedge c16_clk) begin
     if (!rst_n) begin
       c16_i <= '0;
       c16_q <= '0;
-      p16   <= '0;
+    end else begin
+      c16_i <= sum_i[23:0];
+      c16_q <= sum_q[23:0];
+    end
+  end
+
+  always_ff @(posedge p16_clk) begin
+    if (!rst_n) begin
+      p16 <= '0;
+    end else begin
+      p16 <= sum_i[22:0];
+    end
+  end
+
+  always_ff @(posedge c64_clk) begin
+    if (!rst_n) begin
       c64_i <= '0;
       c64_q <= '0;
     end else begin
-      c16_i <= c16_i + (into_c16 ? 24'(term_i) : 24'sd0);
-      c16_q <= c16_q + (into_c16 ? 24'(term_q) : 24'sd0);
-      p16   <= p16   + (into_p16 ? 23'(term_i) : 23'sd0);
-      c64_i <= c64_i + (into_c64 ? 26'(term_i) : 26'sd0);
-      c64_q <= c64_q + (into_c64 ? 26'(term_q) : 26'sd0);
+      c64_i <= sum_i;
+      c64_q <= sum_q;
     end
   end
 
@@ -491,13 +546,13 @@ module opd_detector (
 
   logic [7:0]           run;
   logic [7:0]           run_next;
-  logic signed [25:0]   c64_lat_i;
-  logic signed [25:0]   c64_lat_q;
   logic [2:0]           due_count;
   logic                 coarse_start;
   logic                 fine_start;
   logic                 peak_load;
   logic                 peak_clk;
+  logic                 stf_end_clk;
+  logic                 n_ref_clk;
 
   assign run_next     = run + 8'd1;
   assign coarse_start = eval_last & (state == IDLE) & correlated & powered & (run_next == DETECT_RUN);
@@ -560,12 +615,30 @@ module opd_detector (
     end
   end
 
+  opd_clock_gate u_cg_stf_end (
+    .clk         (clk),
+    .enable      (eval_last & (state == STF) & ~correlated),
+    .test_enable (scan_en),
+    .gated_clk   (stf_end_clk)
+  );
+
+  opd_clock_gate u_cg_n_ref (
+    .clk         (clk),
+    .enable      (fine_start),
+    .test_enable (scan_en),
+    .gated_clk   (n_ref_clk)
+  );
+
+  always_ff @(posedge stf_end_clk) begin
+    stf_end <= head_index;
+  end
+
+  always_ff @(posedge n_ref_clk) begin
+    n_ref <= head_index - 16'd32;
+  end
+
   always_ff @(posedge sample_clk) begin
-    if (eval_last && state == STF && !correlated) begin
-      stf_end <= head_index;
-    end
     if (fine_start) begin
-      n_ref     <= head_index - 16'd32;
       due_count <= 3'd1;
     end else if (eval_last && state == JOBS) begin
       due_count <= due_level;
@@ -580,9 +653,7 @@ module opd_detector (
   );
 
   always_ff @(posedge peak_clk) begin
-    peak      <= a64;
-    c64_lat_i <= c64_i;
-    c64_lat_q <= c64_q;
+    peak <= a64;
   end
 
   // ---------------------------------------------------------------------------
@@ -591,6 +662,7 @@ module opd_detector (
 
   logic [1:0]           level_step;
   logic signed [8:0]    level;
+  logic                 rssi_clk;
 
   always_comb begin
     case (power_fraction_q)
@@ -604,10 +676,15 @@ module opd_detector (
 
   assign level = signed'({2'b00, 7'(3 * power_exponent_q) + 7'(level_step)}) + signed'({rssi_offset[7], rssi_offset});
 
-  always_ff @(posedge sample_clk) begin
-    if (coarse_start) begin
-      rssi <= (level > 9'sd127) ? 8'sd127 : level[7:0];
-    end
+  opd_clock_gate u_cg_rssi (
+    .clk         (clk),
+    .enable      (coarse_start),
+    .test_enable (scan_en),
+    .gated_clk   (rssi_clk)
+  );
+
+  always_ff @(posedge rssi_clk) begin
+    rssi <= (level > 9'sd127) ? 8'sd127 : level[7:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -618,6 +695,11 @@ module opd_detector (
   // sample may already run, so c16 is read in the first cycle only. Each
   // iteration takes two cycles, shift then add, to keep the 28-bit adders
   // off the shifter's path.
+  //
+  // c64_lat is held in the CORDIC vector itself, already turned into the
+  // right half plane. Every peak load falls in WAIT or LTF, after the coarse
+  // angle is done and before the fine one starts, so a fine start only
+  // clears the step.
   logic                 cordic_load;
   logic                 cordic_add;
   logic                 cordic_last;
@@ -626,6 +708,9 @@ module opd_detector (
   logic                 carrier_pending;
   logic                 step_pending;
   logic                 cordic_clk;
+  logic                 vector_load;
+  logic                 vector_clk;
+  logic                 coarse_clk;
   logic [3:0]           cordic_step;
   logic signed [27:0]   cordic_x;
   logic signed [27:0]   cordic_y;
@@ -660,8 +745,9 @@ module opd_detector (
     .gated_clk   (cordic_clk)
   );
 
-  assign source_x    = cordic_fine ? 28'(c64_lat_i) : 28'(c16_i);
-  assign source_y    = cordic_fine ? 28'(c64_lat_q) : 28'(c16_q);
+  assign vector_load = peak_load | (cordic_load & ~cordic_fine);
+  assign source_x    = peak_load ? 28'(c64_i) : 28'(c16_i);
+  assign source_y    = peak_load ? 28'(c64_q) : 28'(c16_q);
   assign cordic_last = cordic_busy & cordic_add & (cordic_step == 4'd15);
   assign angle_next  = rotate_down ? cordic_angle + table_angle : cordic_angle - table_angle;
 
@@ -699,31 +785,49 @@ module opd_detector (
   end
 
   always_ff @(posedge cordic_clk) begin
+    cordic_add  <= ~cordic_load & ~cordic_add;
     shifted_x   <= cordic_x >>> cordic_step;
     shifted_y   <= cordic_y >>> cordic_step;
     rotate_down <= ~cordic_y[27] & (cordic_y != '0);
+    if (cordic_load) begin
+      cordic_step <= 4'd0;
+    end else if (cordic_add) begin
+      cordic_step <= cordic_step + 4'd1;
+    end
   end
 
-  // Start with the vector turned into the right half plane
-  always_ff @(posedge cordic_clk) begin
-    if (cordic_load) begin
-      cordic_add   <= 1'b0;
-      cordic_step  <= 4'd0;
-      cordic_x     <= source_x[27] ? -source_x : source_x;
-      cordic_y     <= source_x[27] ? -source_y : source_y;
-      cordic_angle <= source_x[27] ? 16'd32768 : 16'd0;
-    end else if (cordic_add) begin
-      cordic_add   <= 1'b0;
-      cordic_step  <= cordic_step + 4'd1;
+  // The vector loads only on a load or an add, so it needs no hold
+  // multiplexer
+  opd_clock_gate u_cg_vector (
+    .clk         (clk),
+    .enable      (vector_load | (cordic_busy & cordic_add)),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
+  // Start with the vector turned into the right half plane, negating as
+  // (v ^ sign) + sign
+  always_ff @(posedge vector_clk) begin
+    if (vector_load) begin
+      cordic_x     <= (source_x ^ {28{source_x[27]}}) + 28'(source_x[27]);
+      cordic_y     <= (source_y ^ {28{source_x[27]}}) + 28'(source_x[27]);
+      cordic_angle <= {source_x[27], 15'd0};
+    end else begin
       cordic_x     <= rotate_down ? cordic_x + shifted_y : cordic_x - shifted_y;
       cordic_y     <= rotate_down ? cordic_y - shifted_x : cordic_y + shifted_x;
       cordic_angle <= angle_next;
-    end else begin
-      cordic_add   <= 1'b1;
     end
-    if (cordic_last && !cordic_fine) begin
-      coarse_angle <= angle_next;
-    end
+  end
+
+  opd_clock_gate u_cg_coarse (
+    .clk         (clk),
+    .enable      (cordic_last & ~cordic_fine),
+    .test_enable (scan_en),
+    .gated_clk   (coarse_clk)
+  );
+
+  always_ff @(posedge coarse_clk) begin
+    coarse_angle <= angle_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -735,17 +839,24 @@ module opd_detector (
   logic [13:0]          fine_correction;
   logic [19:0]          phase_step;
   logic                 carrier_ready;
+  logic                 carrier_clk;
 
   assign fine_correction = cordic_angle[15:2] - coarse_angle[13:0];
 
+  // Both registers load in both cycles. Both angles hold after the last
+  // iteration, so omega loads the same value twice, and phase_step is read
+  // only once carrier_ready is set after the second load.
+  opd_clock_gate u_cg_carrier (
+    .clk         (clk),
+    .enable      (carrier_pending | step_pending),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_clk)
+  );
+
   // Phase advance between job windows, 80*w
-  always_ff @(posedge cordic_clk) begin
-    if (carrier_pending) begin
-      omega <= {{4{coarse_angle[15]}}, coarse_angle} + {{6{fine_correction[13]}}, fine_correction};
-    end
-    if (step_pending) begin
-      phase_step <= {omega[13:0], 6'd0} + {omega[15:0], 4'd0};
-    end
+  always_ff @(posedge carrier_clk) begin
+    omega      <= {{4{coarse_angle[15]}}, coarse_angle} + {{6{fine_correction[13]}}, fine_correction};
+    phase_step <= {omega[13:0], 6'd0} + {omega[15:0], 4'd0};
   end
 
   always_ff @(posedge clk) begin
@@ -767,19 +878,23 @@ module opd_detector (
   // ---------------------------------------------------------------------------
 
   // Window starts are 80 samples apart, so address and start phase step by
-  // 80 and 80*w from the L-LTF job at n_ref - 68.
+  // 80 and 80*w from the L-LTF job at n_ref - 68. The first phase, -68*w, is
+  // taken as ~(64*w) + ~(4*w) + 2 through the adder of the later steps.
   logic                 in_jobs;
   logic                 aborted;
   logic [2:0]           jobs_posted;
   logic                 post;
   logic                 first_job;
-  logic [19:0]          phase_first;
+  logic [19:0]          phase_base;
+  logic [19:0]          phase_increment;
+  logic                 post_clk;
 
-  assign in_jobs     = state == JOBS;
-  assign post        = in_jobs & ~aborted & carrier_ready & (jobs_posted < due_count) & (~job_valid | job_accept);
-  assign first_job   = jobs_posted == 3'd0;
-  assign phase_first = 20'd0 - {omega[13:0], 6'd0} - {omega[17:0], 2'd0};
-  assign job_omega   = omega;
+  assign in_jobs         = state == JOBS;
+  assign post            = in_jobs & ~aborted & carrier_ready & (jobs_posted < due_count) & (~job_valid | job_accept);
+  assign first_job       = jobs_posted == 3'd0;
+  assign phase_base      = first_job ? ~{omega[13:0], 6'd0} : job_phase0;
+  assign phase_increment = first_job ? ~{omega[17:0], 2'd0} : phase_step;
+  assign job_omega       = omega;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -806,12 +921,17 @@ module opd_detector (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (post) begin
-      job_kind   <= jobs_posted;
-      job_addr   <= first_job ? n_ref[7:0] - LTF_START : job_addr + JOB_SPACING;
-      job_phase0 <= first_job ? phase_first : job_phase0 + phase_step;
-    end
+  opd_clock_gate u_cg_post (
+    .clk         (clk),
+    .enable      (post),
+    .test_enable (scan_en),
+    .gated_clk   (post_clk)
+  );
+
+  always_ff @(posedge post_clk) begin
+    job_kind   <= jobs_posted;
+    job_addr   <= first_job ? n_ref[7:0] - LTF_START : job_addr + JOB_SPACING;
+    job_phase0 <= phase_base + phase_increment + {18'd0, first_job, 1'b0};
   end
 
 endmodule

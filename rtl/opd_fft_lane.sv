@@ -35,8 +35,11 @@ module opd_fft_lane (
   //
   // The tables are plain vectors, not case statements. Synthesis turns a case
   // table into a ROM and pulls the phase register through it, which puts the
-  // accumulator adder in front of the lookup.
-  localparam logic [0:1407] ROTATOR_QUARTER = {
+  // accumulator adder in front of the lookup. Entry 0 is leftmost, in the top
+  // bits. The ranges descend because a variable select of an ascending vector
+  // is written out by Yosys with a negative offset, which Verilator reads as
+  // zero, so the netlist view seen by the mutant runs would differ.
+  localparam logic [1407:0] ROTATOR_QUARTER = {
     {11'd2047,    11'd0}, {11'd2046,   11'd50}, {11'd2045,  11'd100}, {11'd2041,  11'd151},
     {11'd2037,  11'd201}, {11'd2032,  11'd251}, {11'd2025,  11'd300}, {11'd2017,  11'd350},
     {11'd2008,  11'd399}, {11'd1997,  11'd449}, {11'd1986,  11'd497}, {11'd1973,  11'd546},
@@ -55,7 +58,7 @@ module opd_fft_lane (
     { 11'd201, 11'd2037}, { 11'd151, 11'd2041}, { 11'd100, 11'd2045}, {  11'd50, 11'd2046}
   };
 
-  localparam logic [0:1535] TWIDDLE_FIRST = {
+  localparam logic [1535:0] TWIDDLE_FIRST = {
     { 12'sd1024,     12'sd0}, { 12'sd1024,     12'sd0}, { 12'sd1024,     12'sd0}, { 12'sd1024,     12'sd0},
     { 12'sd1024,     12'sd0}, { 12'sd1024,     12'sd0}, { 12'sd1024,     12'sd0}, { 12'sd1024,     12'sd0},
     { 12'sd1024,     12'sd0}, { 12'sd1024,     12'sd0}, { 12'sd1024,     12'sd0}, { 12'sd1024,     12'sd0},
@@ -74,7 +77,7 @@ module opd_fft_lane (
     { -12'sd946,   12'sd392}, { -12'sd792,   12'sd650}, { -12'sd569,   12'sd851}, { -12'sd297,   12'sd980}
   };
 
-  localparam logic [0:79] TWIDDLE_SECOND = {
+  localparam logic [79:0] TWIDDLE_SECOND = {
     {2'd0, 1'd0, 1'd0, 1'd0}, {2'd0, 1'd0, 1'd0, 1'd0}, {2'd0, 1'd0, 1'd0, 1'd0}, {2'd0, 1'd0, 1'd0, 1'd0},
     {2'd0, 1'd0, 1'd0, 1'd0}, {2'd2, 1'd0, 1'd0, 1'd0}, {2'd0, 1'd1, 1'd0, 1'd0}, {2'd2, 1'd0, 1'd1, 1'd0},
     {2'd0, 1'd0, 1'd0, 1'd0}, {2'd1, 1'd0, 1'd0, 1'd0}, {2'd2, 1'd0, 1'd0, 1'd0}, {2'd1, 1'd1, 1'd0, 1'd0},
@@ -167,12 +170,14 @@ module opd_fft_lane (
   function automatic logic [6:0][28:0] sample_product(input logic signed [15:0] x, input logic [17:0] digits);
     logic [6:0][28:0] rows;
     logic [16:0]      row;
+    logic [28:0]      shifted;
     for (int k = 0; k < 6; k++) begin
       row     = sample_row(x, digits[3*k +: 3]);
-      rows[k] = 29'({~row[16], row[15:0]}) << (2*k);
+      shifted = 29'({~row[16], row[15:0]}) << (2*k);
       if (k > 0) begin
-        rows[k][2*k - 2] = digits[3*k - 1];
+        shifted[2*k - 2] = digits[3*k - 1];
       end
+      rows[k] = shifted;
     end
     rows[6] = 29'(digits[17]) << 10;
     return rows;
@@ -181,12 +186,14 @@ module opd_fft_lane (
   function automatic logic [6:0][28:0] twiddle_product(input logic signed [11:0] x, input logic [17:0] digits);
     logic [6:0][28:0] rows;
     logic [12:0]      row;
+    logic [28:0]      shifted;
     for (int k = 0; k < 6; k++) begin
       row     = twiddle_row(x, digits[3*k +: 3]);
-      rows[k] = 29'({~row[12], row[11:0]}) << (2*k);
+      shifted = 29'({~row[12], row[11:0]}) << (2*k);
       if (k > 0) begin
-        rows[k][2*k - 2] = digits[3*k - 1];
+        shifted[2*k - 2] = digits[3*k - 1];
       end
+      rows[k] = shifted;
     end
     rows[6] = 29'(digits[17]) << 10;
     return rows;
@@ -217,18 +224,28 @@ module opd_fft_lane (
   localparam int MODE_OCTANT   = 1;
   localparam int MODE_DIAGONAL = 2;
 
-  localparam int UNIT_ROWS     [10] = '{1024,    0,   0,  0, 0,    0,    0,   0,  0, 0};
-  localparam int OCTANT_ROWS   [10] = '{1024,  -64, -16,  2, 0,  512, -128,   8,  0, 0};
-  localparam int DIAGONAL_ROWS [10] = '{1024, -256, -64, 16, 4, 1024, -256, -64, 16, 4};
+  // Weights are 12-bit signed fields, row 0 leftmost
+  localparam logic [0:119] UNIT_ROWS = {
+    12'sd1024,      12'sd0,     12'sd0,    12'sd0,   12'sd0,
+       12'sd0,      12'sd0,     12'sd0,    12'sd0,   12'sd0
+  };
+  localparam logic [0:119] OCTANT_ROWS = {
+    12'sd1024,    -12'sd64,   -12'sd16,    12'sd2,   12'sd0,
+     12'sd512,   -12'sd128,     12'sd8,    12'sd0,   12'sd0
+  };
+  localparam logic [0:119] DIAGONAL_ROWS = {
+    12'sd1024,   -12'sd256,   -12'sd64,   12'sd16,   12'sd4,
+    12'sd1024,   -12'sd256,   -12'sd64,   12'sd16,   12'sd4
+  };
 
   function automatic int row_weight(input int mode, input int k);
     if (mode == MODE_OCTANT) begin
-      return OCTANT_ROWS[k];
+      return int'($signed(OCTANT_ROWS[12*k +: 12]));
     end
     if (mode == MODE_DIAGONAL) begin
-      return DIAGONAL_ROWS[k];
+      return int'($signed(DIAGONAL_ROWS[12*k +: 12]));
     end
-    return UNIT_ROWS[k];
+    return int'($signed(UNIT_ROWS[12*k +: 12]));
   endfunction
 
   // A term is inverted for a negative weight or a negated term; the missing
@@ -242,8 +259,10 @@ module opd_fft_lane (
     return 29'({~bits[11], bits[10:0]}) << $clog2(weight < 0 ? -weight : weight);
   endfunction
 
-  function automatic logic [15:0][28:0] pair_biases();
-    logic [15:0][28:0] biases;
+  // Bias of control entry {mode, negate major, negate minor}, 29 bits each,
+  // entry 0 rightmost
+  function automatic logic [463:0] pair_biases();
+    logic [463:0]      biases;
     int                bias;
     int                weight;
     int                magnitude;
@@ -259,21 +278,27 @@ module opd_fft_lane (
             bias = bias + magnitude;
           end
         end
-        biases[4*mode + negate] = 29'(bias);
+        biases[29*(4*mode + negate) +: 29] = 29'(bias);
       end
     end
     return biases;
   endfunction
 
-  localparam logic [15:0][28:0] PAIR_BIAS = pair_biases();
+  localparam logic [463:0] PAIR_BIAS = pair_biases();
 
   function automatic logic [14:0][28:0] pair_rows(input logic [1:0] mode,
                                                   input logic signed [11:0] major, input logic negate_major,
                                                   input logic signed [11:0] minor, input logic negate_minor);
     logic [14:0][28:0]  rows;
+    logic [15:0][28:0]  biases;
     logic signed [11:0] term;
     logic               negate;
     rows = '0;
+
+    // Select through a packed copy, since a part-select of the flat vector
+    // maps to a shifter rather than a multiplexer
+    biases = PAIR_BIAS;
+
     for (int k = 0; k < 10; k++) begin
       term   = k < 5 ? major : minor;
       negate = k < 5 ? negate_major : negate_minor;
@@ -283,7 +308,7 @@ module opd_fft_lane (
         default:           rows[k] = weighted_row(term, negate, row_weight(MODE_UNIT, k));
       endcase
     end
-    rows[10] = PAIR_BIAS[{mode, negate_major, negate_minor}];
+    rows[10] = biases[{mode, negate_major, negate_minor}];
     return rows;
   endfunction
 
@@ -396,7 +421,7 @@ module opd_fft_lane (
   assign quadrant = phase[19:18];
   assign angle    = phase[17:12];
 
-  assign {cosine_magnitude, sine_magnitude} = ROTATOR_QUARTER[22*angle +: 22];
+  assign {cosine_magnitude, sine_magnitude} = ROTATOR_QUARTER[22*(6'd63 - angle) +: 22];
 
   // Fold and negate in Booth digits, which keeps an incrementer off the lookup
   assign cosine_folded = booth_encode({1'b0, quadrant[0] ? sine_magnitude : cosine_magnitude});
@@ -601,7 +626,7 @@ module opd_fft_lane (
       logic        [17:0] weight_sine;
       logic        [17:0] weight_minus_sine;
 
-      assign {table_cosine, table_sine} = TWIDDLE_FIRST[24*stage_out_position_next[1] +: 24];
+      assign {table_cosine, table_sine} = TWIDDLE_FIRST[24*(6'd63 - stage_out_position_next[1]) +: 24];
 
       always_ff @(posedge step_clk) begin
         weight_cosine <= booth_encode(table_cosine);
@@ -625,7 +650,7 @@ module opd_fft_lane (
       logic       negate_minor;
 
       assign {table_mode, table_swap, table_negate_major, table_negate_minor} =
-        TWIDDLE_SECOND[5*stage_out_position_next[3][3:0] +: 5];
+        TWIDDLE_SECOND[5*(4'd15 - stage_out_position_next[3][3:0]) +: 5];
 
       always_ff @(posedge step_clk) begin
         mode         <= table_mode;

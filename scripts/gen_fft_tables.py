@@ -98,7 +98,7 @@ def table(name, pairs, width, signed, per_line=4):
     left_size = max(len(item) for item in left)
     right_size = max(len(item) for item in right)
     items = [f"{{{a:>{left_size}}, {b:>{right_size}}}}" for a, b in zip(left, right)]
-    lines = [f"localparam logic [0:{len(pairs) * entry_bits - 1}] {name} = {{"]
+    lines = [f"localparam logic [{len(pairs) * entry_bits - 1}:0] {name} = {{"]
     for first in range(0, len(items), per_line):
         row = items[first:first + per_line]
         last = first + per_line >= len(items)
@@ -111,7 +111,7 @@ def fields(name, entries, widths, per_line=4):
     """Entries of unsigned fields in index order, entry 0 leftmost at bit 0."""
     items = ["{" + ", ".join(f"{width}'d{value}" for value, width in zip(entry, widths)) + "}"
              for entry in entries]
-    lines = [f"localparam logic [0:{len(entries) * sum(widths) - 1}] {name} = {{"]
+    lines = [f"localparam logic [{len(entries) * sum(widths) - 1}:0] {name} = {{"]
     for first in range(0, len(items), per_line):
         row = items[first:first + per_line]
         last = first + per_line >= len(items)
