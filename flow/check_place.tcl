@@ -16,18 +16,35 @@ read_db $database
 
 # One mode a session, so that no setting of the other mode lingers
 set sdc $::env(CHECK_SDC)
-tee -variable sdc_log -quiet {read_sdc $sdc}
+tee -variable sdc_log -quiet [list read_sdc $sdc]
 foreach line [split $sdc_log "\n"] {
     if {[regexp {WARNING|ERROR} $line]} {
         lappend faults "$sdc: $line"
     }
 }
 
-tee -variable setup_log -quiet {check_setup -verbose}
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
+# shift every gated register reads as unconstrained here. Sign-off times
+# them, so the shift check leaves endpoints out and keeps the rest.
+set setup_checks {-verbose -no_input_delay -no_output_delay -multiple_clock -no_clock \
+    -loops -generated_clocks}
+if {$::env(CHECK_ENDPOINTS)} {
+    lappend setup_checks -unconstrained_endpoints
+}
+
+# rst_n and ring_rst_n are asynchronous and bounded by set_max_delay alone
+set asynchronous {rst_n ring_rst_n}
+tee -variable setup_log -quiet [list check_setup {*}$setup_checks]
 foreach line [split $setup_log "\n"] {
-    if {[string trim $line] ne ""} {
-        lappend faults "$sdc: check_setup: $line"
+    set line [string trim $line]
+    if {$line eq "" || $line in $asynchronous} {
+        continue
     }
+    if {[regexp {There are (\d+) input ports missing set_input_delay} $line -> count] &&
+        $count <= [llength $asynchronous]} {
+        continue
+    }
+    lappend faults "$sdc: check_setup: $line"
 }
 
 # ------------------------------------------------------------------------------
@@ -78,8 +95,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Global placement leaves cells off the rows, so only the grid itself is checked
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net -floorplanning} message]} {
         lappend faults "$net: $message"
     }
 }

@@ -23,6 +23,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+write_db $::env(BUILD_DIR)/3_2_dplace.odb
+
 # ------------------------------------------------------------------------------
 # Reports at SS
 # ------------------------------------------------------------------------------
@@ -30,5 +32,3 @@ check_placement -verbose
 estimate_parasitics -placement
 source flow/report_timing.tcl
 report_timing_by_class $::env(REPORTS_DIR)/3_2_dplace
-
-write_db $::env(BUILD_DIR)/3_2_dplace.odb

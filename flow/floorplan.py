@@ -80,11 +80,26 @@ utilization = setting("CORE_UTILIZATION") / 100.0
 aspect = setting("ASPECT_RATIO")
 
 
+# The core stands one row height inside the die on every side, so that the
+# outer followpins and their vias lie inside the die and only the M9 straps
+# reach the boundary as supply pins
+margin = row_height
+
+
 def outline(area):
-    """Width and height in DBU for a core of the given area, height = aspect x width."""
-    width = snap(math.sqrt(area / aspect), site_width)
+    """Die width and height in DBU for a core of the given area, die height = aspect x width."""
+    # (width - 2 margin) (aspect width - 2 margin) = area
+    a = aspect
+    b = -2 * margin * (1 + aspect)
+    c = 4 * margin ** 2 - area
+    width = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
+    width = snap(width, site_width)
     height = snap(aspect * width, row_height)
     return width, height
+
+
+def core_area(width, height):
+    return (width - 2 * margin) * (height - 2 * margin)
 
 
 # ------------------------------------------------------------------------------
@@ -127,6 +142,7 @@ pin_grid = to_dbu(0.048)
 
 
 def place(inst, x, y):
+    inst.setPlacementStatus("PLACED")
     inst.setOrient(env["MACRO_ORIENT"])
     inst.setLocation(x, y)
     inst.setPlacementStatus("FIRM")
@@ -140,17 +156,17 @@ def place_macros(width, height):
     ram_width = chan_est.getMaster().getWidth()
     ram_height = chan_est.getMaster().getHeight()
     channel = max(to_dbu(setting("CHANNEL_MIN")),
-                  (width - 4 * ram_width - to_dbu(setting("EAST_BAND"))) // 4)
+                  (width - 2 * margin - 4 * ram_width - to_dbu(setting("EAST_BAND"))) // 4)
     channel = snap(channel, site_width, "ceil")
-    north_y = snap(height - ram_height, pin_grid, "floor")
+    north_y = snap(height - margin - ram_height, pin_grid, "floor")
 
-    x = 0
+    x = margin
     for index in range(4):
         x += channel
         place(sample_buffers[index], x, north_y)
         x += ram_width
     place(chan_est, sample_buffers[3].getLocation()[0], north_y - ram_height)
-    east_band = width - x
+    east_band = width - margin - x
     if east_band < row_min + halo:
         raise RuntimeError(f"east band of {um(east_band):.2f} um is under "
                            f"{um(row_min + halo):.2f} um")
@@ -159,11 +175,12 @@ def place_macros(width, height):
     center = width // 2
     clear = to_dbu(setting("SOUTH_PIN_CLEAR"))
     regfile_width = survivors.getMaster().getWidth()
-    place(survivors, snap(center - clear - regfile_width, site_width, "floor"), 0)
-    place(color_table, snap(center + clear, site_width, "ceil"), 0)
+    south_y = snap(margin, pin_grid, "ceil")
+    place(survivors, snap(center - clear - regfile_width, site_width, "floor"), south_y)
+    place(color_table, snap(center + clear, site_width, "ceil"), south_y)
 
     color_end = color_table.getLocation()[0] + color_table.getMaster().getWidth()
-    if width - color_end < row_min + halo:
+    if width - margin - color_end < row_min + halo:
         raise RuntimeError("color table leaves a row segment under the minimum on its east side")
 
     boxes = [inst.getBBox() for inst in macros]
@@ -189,7 +206,8 @@ def build_floorplan(width, height):
     remove_taps()
     design.evalTclString(
         f"initialize_floorplan -die_area {{0 0 {um(width)} {um(height)}}} "
-        f"-core_area {{0 0 {um(width)} {um(height)}}} -site {env['SITE']}")
+        f"-core_area {{{um(margin)} {um(margin)} {um(width - margin)} {um(height - margin)}}} "
+        f"-site {env['SITE']}")
     design.evalTclString(f"source {env['PLATFORM_DIR']}/openRoad/make_tracks.tcl")
     channel = place_macros(width, height)
 
@@ -216,7 +234,7 @@ for attempt in range(4):
     width, height = outline((cell_area + macro_area + taps) / utilization)
     channel = build_floorplan(width, height)
     taps = tap_area()
-    achieved = (cell_area + macro_area + taps) / (width * height)
+    achieved = (cell_area + macro_area + taps) / core_area(width, height)
     print(f"floorplan attempt {attempt}: {um(width):.3f} x {um(height):.3f} um, "
           f"utilization {100 * achieved:.2f}%")
     if abs(achieved - utilization) < 0.001:
@@ -308,7 +326,7 @@ if unplaced:
 swapped = scan.replace_flops(block, "scan_en", env["SCAN_FLOP"])
 cells = sum(1 for inst in block.getInsts() if not inst.getMaster().isBlock())
 placed_area = sum(master_area(inst.getMaster()) for inst in block.getInsts())
-achieved = placed_area / (width * height)
+achieved = placed_area / core_area(width, height)
 
 # ------------------------------------------------------------------------------
 # Report
@@ -318,7 +336,7 @@ os.makedirs(env["REPORTS_DIR"], exist_ok=True)
 with open(f"{env['REPORTS_DIR']}/2_1_floorplan.txt", "w") as report:
     report.write(f"outline_um          {um(width):.3f} x {um(height):.3f}\n")
     report.write(f"aspect              {height / width:.4f}\n")
-    report.write(f"core_area_um2       {um(um(width * height)):.1f}\n")
+    report.write(f"core_area_um2       {um(um(core_area(width, height))):.1f}\n")
     report.write(f"cell_area_um2       {um(um(cell_area)):.1f}\n")
     report.write(f"tap_area_um2        {um(um(tap_area())):.1f}\n")
     report.write(f"macro_area_um2      {um(um(macro_area)):.1f}\n")

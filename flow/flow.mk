@@ -17,7 +17,7 @@ FLOW_RTL  := $(shell $(FLOW_PYTHON) -c '$(FLOW_JSON); \
     print(*[f for f in d.get("files") or sorted(glob.glob("rtl/*.sv")) if not f.startswith("macros/")])')
 FLOW_INC  := $(shell $(FLOW_PYTHON) -c '$(FLOW_JSON); print(*(d.get("inc") or []))')
 
-FLOW_SETTINGS := flow/settings.mk flow/flow.mk
+FLOW_SETTINGS := flow/settings.mk
 OPENROAD_RUN  := $(OPENROAD) -exit -no_init -threads $(NUM_THREADS)
 OPENROAD_PY   := $(OPENROAD) -python -exit -no_init -threads $(NUM_THREADS)
 
@@ -74,8 +74,10 @@ $(BUILD_DIR)/3_2_dplace.odb: $(BUILD_DIR)/3_1_gplace.odb flow/detail_place.tcl f
 
 # Unconstrained endpoints, unmatched names, illegal macros, open supplies
 check-place: $(BUILD_DIR)/3_1_gplace.odb
-	$(call stage,check_place_func,CHECK_DB=$< CHECK_SDC=$(SDC_FUNC) $(OPENROAD_RUN) flow/check_place.tcl)
-	$(call stage,check_place_shift,CHECK_DB=$< CHECK_SDC=$(SDC_SHIFT) $(OPENROAD_RUN) flow/check_place.tcl)
+	$(call stage,check_place_func,CHECK_DB=$< CHECK_SDC=$(SDC_FUNC) CHECK_ENDPOINTS=1 \
+	    $(OPENROAD_RUN) flow/check_place.tcl)
+	$(call stage,check_place_shift,CHECK_DB=$< CHECK_SDC=$(SDC_SHIFT) CHECK_ENDPOINTS=0 \
+	    $(OPENROAD_RUN) flow/check_place.tcl)
 
 # Floorplan and scan rules
 check-floorplan: $(BUILD_DIR)/3_1_gplace.odb

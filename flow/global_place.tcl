@@ -5,7 +5,10 @@
 source flow/common.tcl
 load_design $::env(BUILD_DIR)/2_2_pdn.odb $::env(SDC_FUNC)
 
-global_placement -timing_driven -routability_driven \
+set timing [expr {$::env(GPL_TIMING_DRIVEN) ? [list -timing_driven \
+    -keep_resize_below_overflow $::env(GPL_KEEP_RESIZE)] : {}}]
+
+global_placement {*}$timing -routability_driven \
     -density $::env(PLACE_DENSITY) \
     -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
 

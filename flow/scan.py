@@ -185,9 +185,13 @@ def remove_dangling(net):
         if source is None or isinstance(source, odb.dbBTerm):
             return
         cell = source.getInst()
-        if not re.match(r"^(TIE|BUF)", cell.getMaster().getName()):
+        master = cell.getMaster().getName()
+        if master.startswith("TIE"):
+            odb.dbInst.destroy(cell)
             return
-        upstream = cell.getFirstInput().getNet() if cell.getFirstInput() else None
+        if not master.startswith("BUF"):
+            return
+        upstream = cell.getFirstInput().getNet()
         odb.dbInst.destroy(cell)
         net = upstream
 
@@ -221,6 +225,15 @@ def stitch(block, clocks, band_um=10.0, report=None):
     for clock, numbers in clocks.items():
         ordered = serpentine(by_clock[clock], band)
         for number, members in zip(numbers, split_even(ordered, len(numbers))):
+            # The end nearer the scan output drives it, since scan_out is timed in func too
+            port = block.findBTerm(f"scan_out[{number}]")
+            if members and port is not None and port.getBPins():
+                pin = port.getBBox()
+                def distance(inst):
+                    x, y = inst.getLocation()
+                    return abs(x - pin.xMin()) + abs(y - pin.yMin())
+                if distance(members[0]) < distance(members[-1]):
+                    members.reverse()
             if members and members[-1].getName() in first_stages:
                 for index in range(len(members) - 2, -1, -1):
                     if members[index].getName() not in first_stages:
@@ -268,7 +281,8 @@ if __name__ == "__main__":
     from openroad import Design, Tech
 
     source_db, target_db, report = sys.argv[1:4]
-    design = Design(Tech())
+    tech = Tech()
+    design = Design(tech)
     design.readDb(source_db)
     block = design.getBlock()
     chains = int(os.environ.get("SCAN_CHAINS", "8"))

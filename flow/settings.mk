@@ -112,6 +112,11 @@ export PDN_TCL          = flow/pdn.tcl
 
 export PLACE_DENSITY         = 0.60
 export PLACE_PAD             = 1
+
+# Each timing-driven iteration rebuffers all 110,000 driver pins, about 20
+# minutes, even when its repairs are virtual, so it stays off by default.
+export GPL_TIMING_DRIVEN     = 0
+export GPL_KEEP_RESIZE       = 0.0
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7

@@ -152,7 +152,14 @@ rule("macro orientation all equal", len(orients) == 1,
      ", ".join(f"{inst.getName()} {inst.getOrient()}" for inst in macros) if len(orients) > 1
      else next(iter(orients), ""))
 rule("macros fixed", all(inst.getPlacementStatus() in ("FIRM", "LOCKED") for inst in macros))
-rule("macros inside core", all(core.contains(inst.getBBox().getBox()) for inst in macros))
+
+
+def inside(box, outer):
+    return (outer.xMin() <= box.xMin() and box.xMax() <= outer.xMax() and
+            outer.yMin() <= box.yMin() and box.yMax() <= outer.yMax())
+
+
+rule("macros inside core", all(inside(inst.getBBox(), core) for inst in macros))
 overlapping = [(a.getName(), b.getName()) for i, a in enumerate(macros)
                for b in macros[i + 1:] if overlaps(a.getBBox(), b.getBBox())]
 rule("macros apart", not overlapping, str(overlapping[:3]))
@@ -320,6 +327,27 @@ rule("every scan enable on scan_en", not open_enables, ", ".join(open_enables[:5
 # ------------------------------------------------------------------------------
 
 
+def fanout(net):
+    """Scan inputs and ports that a net reaches, through buffers and inverters."""
+    scan_inputs, ports, pending, seen = [], [], [net], set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        ports += list(current.getBTerms())
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            cell = iterm.getInst()
+            master = cell.getMaster().getName()
+            if iterm.getMTerm().getName() == "SI" and scan.SCAN_FLOP.match(master):
+                scan_inputs.append(cell)
+            elif scan.THROUGH_CELLS.match(master):
+                pending.append(cell.getFirstOutput().getNet())
+    return scan_inputs, ports
+
+
 def follow_chain(number):
     """The flops from scan_in[number] to scan_out[number], or a reason."""
     start = block.findBTerm(f"scan_in[{number}]")
@@ -329,18 +357,15 @@ def follow_chain(number):
     net = start.getNet()
     members = []
     while net is not None:
-        if end in list(net.getBTerms()):
+        scan_inputs, ports = fanout(net)
+        if any(port.getName() == end.getName() for port in ports):
             return members, ""
-        inputs = [iterm for iterm in net.getITerms()
-                  if iterm.getMTerm().getName() == "SI" and
-                  scan.SCAN_FLOP.match(iterm.getInst().getMaster().getName())]
-        if len(inputs) != 1:
-            return None, f"{len(inputs)} scan inputs after {len(members)} flops"
-        flop = inputs[0].getInst()
-        members.append(flop)
+        if len(scan_inputs) != 1:
+            return None, f"{len(scan_inputs)} scan inputs after {len(members)} flops"
+        members.append(scan_inputs[0])
         if len(members) > 200000:
             return None, "loop"
-        net = flop.findITerm("QN").getNet()
+        net = scan_inputs[0].findITerm("QN").getNet()
     return None, f"chain breaks after {len(members)} flops"
 
 
