@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/opd.toml
 PYTHON  ?= python3
 
-.PHONY: all ci ci-bench ci-flow ci-early ci-rules bench cases bound
+.PHONY: all ci ci-bench ci-flow ci-early ci-rules bench cases bound picture
 
 all: place
 
@@ -23,6 +23,13 @@ bound:
 	$(PYTHON) model/path_metric_bound.py
 
 # ------------------------------------------------------------------------------
+# Layout picture of the placed block
+# ------------------------------------------------------------------------------
+
+picture: build/opd/3_2_dplace.odb
+	$(PYTHON) scripts/layout_picture.py $< build/opd/reports/placement.png
+
+# ------------------------------------------------------------------------------
 # Checks run on every landing
 # ------------------------------------------------------------------------------
 
@@ -31,7 +38,7 @@ bench:
 
 ci-bench:
 	$(PYTHON) model/path_metric_bound.py
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8
 
 ci-flow: ci-place
 

@@ -36,10 +36,10 @@
     "files": ["tb/opd_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 25,
+    "seconds": 34,
     "plusargs": ["+test=workload", "+test=formats", "+test=cfo_noise", "+test=latency",
                  "+test=tones", "+test=acs", "+test=reset_main", "+test=reset_ring",
-                 "+test=ring", "+test=cascade"]
+                 "+test=ring", "+test=cascade", "+test=levels"]
   },
   "spec": "doc/specification.rst",
   "model": "model/opd_model.py",

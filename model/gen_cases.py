@@ -57,6 +57,16 @@ RING_QUIET      = 16000
 # this far from any deciding symbol cannot cut a verdict in half.
 RESET_CLEARANCE = 1200
 
+# Low-level packets. The truncated noise of this floor gives a 16-sample power
+# of about 64, under MIN_POWER. With the short hold-off the detector re-arms
+# 352 samples after L-SIG, before the next packet of the subchannel.
+LEVELS_NOISE     = 100
+LEVELS_MIN_POWER = 100
+LEVELS_HOLD_OFF  = 32
+LEVELS_RANGE     = (-23.0, -20.0)
+LEVELS_PITCH     = 760
+LEVELS_STAGGER   = 190
+
 
 def table_word(level, srg, hits):
     return (level & 0xFF) | (srg << 8) | (hits << 9)
@@ -416,6 +426,37 @@ def case_acs():
     return case
 
 
+def case_levels():
+    case = Case("levels", 109, 300,
+                f"Every other round of packets lies {-LEVELS_RANGE[1]:.0f} to "
+                f"{-LEVELS_RANGE[0]:.0f} dB under the nominal level, over a noise floor of "
+                f"RMS {LEVELS_NOISE}, so that the 16-sample power latched for the RSSI is "
+                "below 256 and its exponent is 6 or 7. The other rounds lie within 3 dB of "
+                "the nominal level. Ring group 0 also writes DETECT with MIN_POWER "
+                f"{LEVELS_MIN_POWER}, above the power of the truncated noise, and HOLD_OFF "
+                f"{LEVELS_HOLD_OFF}, so that the packets follow each other closely. The "
+                "subchannels take turns, one packet each, so that the TIMING register of each "
+                "packet can be read at a chosen cycle around its update. Many of the weak "
+                "packets end in SIG_ERROR or LEGACY, which still give their RSSI.",
+                noise_rms=LEVELS_NOISE, offsets=(3, 17, 30, 44))
+    case.groups[0].append((model.CMD_REG_WRITE, model.REG_DETECT,
+                           (LEVELS_HOLD_OFF << 16) | LEVELS_MIN_POWER))
+    start = 200
+    low = True
+    while True:
+        for subchannel in range(4):
+            spec = case.random_spec(formats=(FORMAT_HE_SU, FORMAT_HE_MU, FORMAT_EHT, FORMAT_LEGACY),
+                                    weights=(3, 3, 3, 1), colors=(OWN_COLOR,) + OBSS_COLORS + (7,))
+            spec.data_symbols = 1
+            if start + subchannel * LEVELS_STAGGER + LEVELS_PITCH > case.length - 200:
+                return case
+            level = LEVELS_RANGE if low else (-3.0, 3.0)
+            case.add(subchannel, spec, start=start + subchannel * LEVELS_STAGGER,
+                     level_db=float(case.rng.uniform(*level)))
+        start += LEVELS_PITCH
+        low = not low
+
+
 def case_latency(deltas=None):
     case = Case("latency", 106, 195,
                 "Three groups of packets in which subchannels 0 to 2 find L-SIG at the same "
@@ -585,11 +626,12 @@ def reset_ring_case():
 # ==============================================================================
 
 CASES = ["workload", "formats", "cfo_noise", "latency", "tones", "acs", "reset_main",
-         "reset_ring"]
+         "reset_ring", "levels"]
 
 BUILDERS = {"workload": case_workload, "formats": case_formats, "cfo_noise": case_cfo_noise,
             "latency": latency_case, "tones": case_tones, "acs": case_acs,
-            "reset_main": reset_main_case, "reset_ring": reset_ring_case}
+            "reset_main": reset_main_case, "reset_ring": reset_ring_case,
+            "levels": case_levels}
 
 
 def check_quiet(case, receiver):
@@ -702,7 +744,8 @@ def write_readme(directory, summaries):
     lines += wrap_text(
         f"Ring group 0 sets OWN to color {OWN_COLOR}, segment {SEGMENT} and ownership 1, and "
         f"LEVELS to 0x{LEVELS:08X} (NON_SRG_LEVEL {NON_SRG_LEVEL} dBm, RSSI_OFFSET "
-        f"{RSSI_OFFSET} dBm). DETECT keeps its reset value. The table entries written are "
+        f"{RSSI_OFFSET} dBm). DETECT keeps its reset value except in the levels case. The "
+        "table entries written are "
         "listed in the following table. Colors " + ", ".join(str(c) for c in UNKNOWN_COLORS[:-1])
         + f" and {UNKNOWN_COLORS[-1]} have no entry and give UNKNOWN_COLOR.")
     lines += ["",

@@ -1667,6 +1667,163 @@ module opd_tb;
   endtask
 
   // ===========================================================================
+  // Timing run
+  // ===========================================================================
+
+  // A frame's command is passed to the main domain on the ring_clk rise that
+  // ends cycle 7 of the frame, and the main domain reads the register a fixed
+  // number of clk cycles after the next clk rise. A ring_clk rise this close
+  // to a clk rise is not used, because the order of the two is then the
+  // simulator's choice.
+  localparam int  REQUEST_RING_CYCLE = 7;
+  localparam real RISE_MARGIN_PS     = 60.0;
+  localparam int  PROBE_LEAD         = 900;
+  localparam int  PROBE_FIRST_OFFSET = 128;
+
+  // clk cycle in progress when ring_clk rises at the end of ring cycle r
+  function automatic int clk_cycle_at_ring_rise(int r);
+    real when_ps;
+    when_ps = (RING_PHASE_NS + 10.0 * r) * 1000.0;
+    return int'($floor((when_ps - clk_low_ps) / clk_period_ps)) + 1;
+  endfunction
+
+  function automatic bit ring_rise_clear(int r);
+    real since_ps;
+    real phase_ps;
+    since_ps = (RING_PHASE_NS + 10.0 * r) * 1000.0 - clk_low_ps;
+    phase_ps = since_ps - $floor(since_ps / clk_period_ps) * clk_period_ps;
+    return phase_ps > RISE_MARGIN_PS && phase_ps < clk_period_ps - RISE_MARGIN_PS;
+  endfunction
+
+  // The detector finds a packet's timing at sample n_ref + 32 and TIMING
+  // takes n_ref then (design specification, sections 5.2 and 5.3). The four
+  // detectors are copies that see their samples alike, so the update follows
+  // the beat of that sample by the same number of cycles on every
+  // subchannel. One TIMING read is placed at a chosen offset from that beat
+  // for each packet, by holding the remaining beats back by less than a
+  // ring_clk period. The reads first bisect the delay, then read every
+  // subchannel one cycle before it and at it.
+  task automatic run_timing(string name);
+    int order [$];
+    int old_last;
+    int new_first;
+    int old_subchannel;
+    int new_subchannel;
+    bit below_done [4];
+    bit at_done    [4];
+    int probes;
+
+    load_case(name, 4'hF);
+    bring_up();
+    for (int r = 0; r < record_total; r++)
+      order.push_back(r);
+    order.sort() with (sample_cycle(int'(record_word(item, 0)[25:24]),
+                                    int'(record_word(item, 1)[15:0]) + 32));
+    start_case(name);
+
+    old_last       = 0;
+    new_first      = -1;
+    old_subchannel = -1;
+    new_subchannel = -1;
+    below_done     = '{default: 1'b0};
+    at_done        = '{default: 1'b0};
+    probes         = 0;
+    foreach (order[n]) begin
+      int          record;
+      int          j;
+      int          index;
+      int          anchor;
+      int          offset;
+      int          target;
+      int          start;
+      logic [15:0] new_ref;
+      logic [15:0] old_ref;
+      logic [15:0] seen;
+      logic [2:0]  status;
+      logic [31:0] reply;
+      record  = order[n];
+      j       = int'(record_word(record, 0)[25:24]);
+      new_ref = record_word(record, 1)[15:0];
+      anchor  = sample_cycle(j, int'(new_ref) + 32);
+      index   = 0;
+      while (record_of[j][index] != record)
+        index++;
+      old_ref = index > 0 ? record_word(record_of[j][index - 1], 1)[15:0] : 16'd0;
+      if (anchor < 0 || clk_count - case_base > anchor - PROBE_LEAD)
+        continue;
+
+      // Offset
+      if (new_first < 0)
+        offset = old_last == 0 ? PROBE_FIRST_OFFSET : 2 * old_last;
+      else if (new_first - old_last > 1)
+        offset = (old_last + new_first) / 2;
+      else if (!below_done[j])
+        offset = old_last;
+      else if (!at_done[j])
+        offset = new_first;
+      else
+        offset = (index % 2 == 0) ? old_last : new_first;
+
+      // Frame placement
+      while (clk_count - case_base < anchor - PROBE_LEAD)
+        @(posedge clk);
+      @(negedge clk);
+      target = case_base + anchor + offset;
+      start  = ring_count + 7 + RING_GAP + 8;
+      while (clk_cycle_at_ring_rise(start + REQUEST_RING_CYCLE) < target ||
+             !ring_rise_clear(start + REQUEST_RING_CYCLE))
+        start++;
+      case_base   = case_base + clk_cycle_at_ring_rise(start + REQUEST_RING_CYCLE) - target;
+      timed_frame = new_frame(0, {2'b00, CMD_REG_READ}, REG_TIMING + 8'(j), '0, USE_CAPTURE);
+      timed_cycle = start;
+      timed_armed = 1'b1;
+      wait_frame(int'(timed_frame.id));
+      status = frame_status[timed_frame.id];
+      reply  = frame_reply[timed_frame.id];
+      if (status != FRAME_DONE)
+        fail($sformatf("TIMING read of subchannel %0d ended with status %0d", j, status));
+      if (timed_clk != clk_cycle_at_ring(start))
+        fail($sformatf("bench ring phase model gives cycle %0d, the frame started in %0d",
+                       clk_cycle_at_ring(start), timed_clk));
+      seen = reply[15:0];
+      probes++;
+
+      // Bracket
+      if (seen == new_ref) begin
+        if (offset <= old_last && old_subchannel >= 0)
+          fail($sformatf("subchannel %0d TIMING took n_ref %0d cycles after the beat of sample n_ref + 32, where subchannel %0d still held the old value",
+                         j, offset, old_subchannel));
+        if (new_first < 0 || offset < new_first) begin
+          new_first      = offset;
+          new_subchannel = j;
+        end
+        if (new_first - old_last == 1 && offset == new_first)
+          at_done[j] = 1'b1;
+      end else if (seen == old_ref) begin
+        if (new_first >= 0 && offset >= new_first)
+          fail($sformatf("subchannel %0d TIMING still held %0d, not n_ref %0d, %0d cycles after the beat of sample n_ref + 32, where subchannel %0d had taken it",
+                         j, old_ref, new_ref, offset, new_subchannel));
+        if (offset > old_last) begin
+          old_last       = offset;
+          old_subchannel = j;
+        end
+        if (new_first - old_last == 1 && offset == old_last)
+          below_done[j] = 1'b1;
+      end else begin
+        fail($sformatf("subchannel %0d TIMING reads %0d, neither n_ref %0d nor the previous %0d",
+                       j, seen, new_ref, old_ref));
+      end
+    end
+    finish_case(name);
+
+    $display("%s: %0d TIMING reads, n_ref taken %0d cycles after the beat of sample n_ref + 32",
+             name, probes, new_first);
+    for (int j = 0; j < 4; j++)
+      if (!below_done[j] || !at_done[j])
+        fail($sformatf("subchannel %0d TIMING was not read on both sides of its update", j));
+  endtask
+
+  // ===========================================================================
   // Ring run
   // ===========================================================================
 
@@ -2056,6 +2213,7 @@ module opd_tb;
       "reset_ring": run_reset_ring();
       "ring":       run_ring();
       "cascade":    run_cascade();
+      "levels":     run_timing("levels");
       default:      fail($sformatf("no test named %s", test_name));
     endcase
     ring_idle();
