@@ -17,4 +17,11 @@ cell area without macros.
    ====== ========= ============ ========= ========= ======== ========= ========= =========== =====================
    Run    Commit    Stage        WNS (ps)  TNS (ns)  Hold     Overflow  DRC       Area (um2)  Record
    ====== ========= ============ ========= ========= ======== ========= ========= =========== =====================
+   r01    (note 1)  placement    -269.3    -42.3     +18.1    n/a       n/a       15,989      ``r01_first_place``
+   r02    e284054   placement    -0.4      -0.0005   +18.0    n/a       n/a       15,445      ``r02_place``
    ====== ========= ============ ========= ========= ======== ========= ========= =========== =====================
+
+Note 1: r01 placed an intermediate RTL between commits c9753da and 172404b
+that was never committed. Overflow and DRC are not applicable before routing.
+The area column is the standard-cell area at the floorplan, with every flop
+counted at its scan-flop size.
