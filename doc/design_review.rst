@@ -12,9 +12,10 @@ Skagway-OPD plan review
 The plan was reviewed before design work by reviewers who had only the
 statement of work and the plan. Each finding below came with a concrete
 failing case, was checked against the plan and the kit, and changed the plan
-as its fix says. Findings S1 to S12 came up while the specification, the model and the
-first synthesis were written and run, and were handled the same way. The bench runs named in the last column are
-the ``+test`` runs of the top-level testbench.
+as its fix says. Findings S1 to S12 came up while the specification, the
+model and the first synthesis were written and run, and were handled the
+same way. The bench runs named in the last column are the ``+test`` runs of
+the top-level testbench.
 
 2 Findings
 ==========
@@ -91,8 +92,8 @@ Table 1 lists every finding with the test or run that covers it.
    S11  Traceback starts from state 0, so a nonzero tail  low      Accepted. The CRC covers the field; the tail  Bench run ``formats`` (CRC errors)
         of the signal field almost never shows as a                    check stays as specified.
         decoded error.
-   S12  The first synthesis gave 141,000 cells against    medium   Two lanes kept (four would add 43,000). The   Cell count by module in runs/, and the
-        the plan's 48,000: lanes 21,500 each, detectors                L-SIG extra tones moved into the estimate      synthesis of each later run
-        9,900 each, combiner 28,500, deinterleaver 12,700.             SRAM; lane and deinterleaver area work
-                                                                       followed (runs/).
+   S12  The first synthesis gave 141,000 cells against    medium   Two lanes kept (four would add 31,000). The   Cell count by module in runs/ (r02: 112,231
+        the plan's 48,000: lanes 21,500 each, detectors                L-SIG extra tones moved into the estimate      cells), and the synthesis of each later
+        9,900 each, combiner 28,500, deinterleaver 12,700.             SRAM; lane, detector and combiner reworked     run
+                                                                       bit-exactly. Still 2.2 times the plan.
    ==== ===================================================== ======== ============================================= ==========================================
