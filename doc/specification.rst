@@ -586,3 +586,78 @@ The cascade ports leave 941 - 612 = 329 ps inside the block on each side.
 The cascade flops therefore sit at their pins behind one buffer, and each
 side is held to 200 ps at SS as a design target, read from the block's
 Liberty.
+
+12 Floorplan and clocking
+=========================
+
+12.1 Outline
+------------
+
+The outline is set from the synthesized netlist at 53% utilization, counting
+every flop at the size of its scan flop, the tap cells and the macros over the
+core, with the height 1.25 times the width. For the netlist of run r02 this
+gives the figures in Table 7.
+
+.. table:: Table 7. Outline of run r02
+
+   =============================== =================
+   Item                            Value
+   =============================== =================
+   Standard cells, scan size       15,445 um2
+   Tap cells                       199 um2
+   Macros                          7,344 um2
+   Core at 53%                     43,334 um2
+   Width by height                 186.73 by 233.28 um
+   =============================== =================
+
+The core fills the die. The outline is fixed at RTL freeze and is recomputed
+until then.
+
+12.2 Macros and pins
+--------------------
+
+Every macro is placed in orientation R0, with its pins on its west edge. The
+four sample buffers stand in a row flush with the north edge, subchannel 0
+westmost, each with a channel of 25.4 um on its west side that holds its
+sample port, detector and the hold buffers of its pins. The estimate SRAM
+stands directly under sample buffer 3 and shares its channel, and an 18 um
+band east of that column holds the cascade output registers and the ring
+output. The survivor register file and the color table are flush with the
+south edge, next to the decoder and the classifier.
+
+The pins are placed by edge as the interface specification gives them. The
+``s_axis`` pins of antenna a stand over channel a on M5 at a 0.288 um pitch.
+The cascade and ring pins start 4 um above the south edge on M4 at a
+0.192 um pitch, each east pin at the offset and on the layer of its west
+partner, so that instances abut. ``clk`` is at the center of the south edge,
+with the main-domain pins to its west and the ring-domain pins to its east.
+The main reset synchronizer sits under ``s_axis_tready``, because its output
+is that port.
+
+12.3 Clocks, grid and scan
+--------------------------
+
+``clk`` enters at the south pin and reaches every flop and the SRAM clock pins
+through one tree, within 350 ps at SS and with a skew of at most 80 ps. The
+port registers lie within 47 ps (5% of the period) of the mean arrival, and
+every port budget counts from that mean. Clock gates sit in the units they
+gate, and their test enable is ``scan_en``.
+
+The power grid uses M1 and M2 followpins, M5 and M6 straps at a 5.4 um pitch
+that also reach the SRAMs' M4 rails, and 1.6 um straps on M8 and M9 at a
+10.8 um pitch, with the supply pins on M9. Signals route on M2 to M7.
+
+Scan has eight chains, stitched by location after placement. Chains 0 to 6
+hold the ``clk`` flops, balanced by count (2,173 or 2,174 in run r02), and
+chain 7 holds the 114 ``ring_clk`` flops. The scan flop (SDFHx1) has only an
+inverted output, so the chains invert. No chain ends on the first stage of a
+synchronizer.
+
+12.4 Measured latency
+---------------------
+
+The testbench measures a largest verdict latency of 751 cycles in the
+workload run, against the budget of 710 in Table 6 and the limit of 800. The
+lane takes 76 steps from its first input to its first output and the
+combiner 9 cycles to its first soft bit, more than the 80 cycles budgeted for
+both, and the decoder takes 109 cycles for a 52-step codeword against 108.
