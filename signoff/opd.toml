@@ -82,3 +82,19 @@ reason = "command, address and data are held until the acknowledge returns; the 
 scheme = "qualified"
 from   = ["u_config.main_ack_ok", "u_config.main_rdata"]
 reason = "status and read data are held from before the acknowledge toggles until the next request; the synchronized acknowledge qualifies them"
+
+# ------------------------------------------------------------------------------
+# Faults for the project's own checks
+# ------------------------------------------------------------------------------
+
+[[fault]]
+name    = "mirrored_macro"
+build   = "python3 tests/faults/rotate_macro.py build/opd/3_1_gplace.odb"
+command = "python3 scripts/check_floorplan.py build/opd/3_1_gplace.odb"
+says    = "FAIL  macro orientation all equal"
+needs   = ["build/opd/3_1_gplace.odb", "build/opd/2_1_floorplan.odb"]
+
+[[fault]]
+patch   = "tests/faults/bound_cost.patch"
+command = "python3 model/path_metric_bound.py"
+says    = "FAIL: the 7-bit comparison can pick the wrong survivor"
