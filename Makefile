@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/opd.toml
 PYTHON  ?= python3
 
-.PHONY: all ci ci-bench ci-flow ci-early ci-rules bench cases bound picture
+.PHONY: all ci ci-bench ci-flow ci-early ci-rules bench cases bound picture reset-x
 
 all: place
 
@@ -21,6 +21,10 @@ cases:
 
 bound:
 	$(PYTHON) model/path_metric_bound.py
+
+# Four-state run of the RTL: no output unknown after reset
+reset-x:
+	bash scripts/reset_x_check.sh
 
 # ------------------------------------------------------------------------------
 # Layout picture of the placed block
@@ -38,6 +42,7 @@ bench:
 
 ci-bench:
 	$(PYTHON) model/path_metric_bound.py
+	bash scripts/reset_x_check.sh
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8
 
 ci-flow: ci-place

@@ -98,3 +98,8 @@ needs   = ["build/opd/3_1_gplace.odb", "build/opd/2_1_floorplan.odb"]
 patch   = "tests/faults/bound_cost.patch"
 command = "python3 model/path_metric_bound.py"
 says    = "FAIL: the 7-bit comparison can pick the wrong survivor"
+
+[[fault]]
+patch   = "tests/faults/ring_valid_reset.patch"
+command = "bash scripts/reset_x_check.sh"
+says    = "RESET X CHECK: X on ring_out_valid"
