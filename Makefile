@@ -43,7 +43,7 @@ bench:
 ci-bench:
 	$(PYTHON) model/path_metric_bound.py
 	bash scripts/reset_x_check.sh
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8
 
 ci-flow: ci-place
 

@@ -36,6 +36,8 @@ The targets are given in the following table with the measured results.
 | Sample rate at line rate | at least 80 Msps | 80.02 Msps | bench run `workload` |
 | Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | `signoff --only mutants` |
 | Path-metric bound | at most 63 | 60 | `make bound` |
+| Coverage of the RTL | 90% of lines and branches | 99.4% lines, 99.0% branches | `signoff --only coverage` |
+| Outputs known after reset (Icarus, four-state) | none unknown | none unknown | `make reset-x` |
 | Placed WNS at SS, func | no worse than -47 ps before the tree | -0.4 ps (ideal clocks) | r02 |
 | Placed TNS at SS, func | | -0.5 ps | r02 |
 | Utilization at floorplan | 53% | 53.05% (53.60% after repair) | r02 |
@@ -59,8 +61,9 @@ The test command is:
 
     make ci
 
-It runs the path-metric bound, `signoff run signoff/opd.toml --only
-lock,design,bench,mutants`, the flow through global placement with its
+It runs the path-metric bound, the four-state reset check, `signoff run
+signoff/opd.toml --only lock,design,bench,mutants,coverage`, the flow through
+global placement with its
 checks, `signoff run --early` on the placed database and the floorplan rule
 script. Other targets:
 
