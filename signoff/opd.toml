@@ -103,3 +103,14 @@ says    = "FAIL: the 7-bit comparison can pick the wrong survivor"
 patch   = "tests/faults/ring_valid_reset.patch"
 command = "bash scripts/reset_x_check.sh"
 says    = "RESET X CHECK: X on ring_out_valid"
+
+[[fault]]
+patch   = "tests/faults/sdc_unmatched.patch"
+command = "make --no-print-directory -o build/opd/3_1_gplace.odb check-place"
+says    = "CHECK FAIL"
+needs   = ["build/opd/3_1_gplace.odb"]
+
+[[fault]]
+patch   = "tests/faults/table_edit.patch"
+command = "python3 scripts/gen_fft_tables.py --check rtl/opd_fft_lane.sv"
+says    = "tables differ from scripts/gen_fft_tables.py"
