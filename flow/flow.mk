@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk    Synthesis, floorplan, power grid and placement stages
+# flow.mk    Flow stages from synthesis to the final GDS
 # ==============================================================================
 
 SHELL := /bin/bash
@@ -8,6 +8,7 @@ include flow/settings.mk
 
 OPENROAD    ?= openroad
 YOSYS       ?= yosys
+KLAYOUT     ?= klayout
 FLOW_PYTHON ?= python3
 
 # RTL from design.json, else every file in rtl/. Macro models never reach synthesis.
@@ -21,6 +22,22 @@ FLOW_SETTINGS := flow/settings.mk
 OPENROAD_RUN  := $(OPENROAD) -exit -no_init -threads $(NUM_THREADS)
 OPENROAD_PY   := $(OPENROAD) -python -exit -no_init -threads $(NUM_THREADS)
 
+# Stage inputs by content. A stage reruns when the text of its RTL, scripts,
+# constraints or settings changes, not their dates, so a fresh checkout reuses
+# the databases already in build/. A digest seen for the first time is dated
+# at the epoch, so that it trusts the databases that are already there.
+STAMPS_DIR := $(OBJECTS_DIR)/inputs
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS_DIR)/%.sha: FORCE
+	@mkdir -p $(STAMPS_DIR)
+	@sha256sum $(INPUTS_$*) > $@.new || exit 1; \
+	    if [ ! -f $@ ]; then mv $@.new $@; touch -d @0 $@; \
+	    elif cmp -s $@.new $@; then rm -f $@.new; \
+	    else mv $@.new $@; fi
+
 # A stage's output, its log and its run time: $(call stage,NAME,COMMAND)
 define stage
 @mkdir -p $(BUILD_DIR) $(REPORTS_DIR) $(LOGS_DIR) $(OBJECTS_DIR)
@@ -30,19 +47,25 @@ define stage
     exit $$status
 endef
 
-.PHONY: synth floorplan pdn place ci-place check-place check-floorplan clean-flow
+.PHONY: synth floorplan pdn place cts clock-report grt route final ci-place check-place \
+    check-floorplan clean-flow
 
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_2_pdn.odb
 pdn:       $(BUILD_DIR)/2_2_pdn.odb
 place:     $(BUILD_DIR)/3_2_dplace.odb
+cts:       $(BUILD_DIR)/4_cts.odb
+grt:       $(BUILD_DIR)/5_1_grt.odb
+route:     $(BUILD_DIR)/5_2_route.odb
+final:     $(BUILD_DIR)/6_final.gds
 ci-place:  $(BUILD_DIR)/3_1_gplace.odb check-place
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
-$(BUILD_DIR)/1_synth.v: $(FLOW_RTL) flow/synth.tcl flow/synth_report.py $(FLOW_SETTINGS)
+INPUTS_1_synth = $(FLOW_RTL) flow/synth.tcl flow/synth_report.py $(FLOW_SETTINGS)
+$(BUILD_DIR)/1_synth.v: $(STAMPS_DIR)/1_synth.sha
 	$(call stage,1_synth,SYNTH_FILES="$(FLOW_RTL)" SYNTH_INCLUDES="$(FLOW_INC)" TMPDIR=/tmp \
 	    $(YOSYS) -c flow/synth.tcl)
 	$(FLOW_PYTHON) flow/synth_report.py $(OBJECTS_DIR)/synth_stat_hier.json $(DESIGN_NAME) \
@@ -52,10 +75,12 @@ $(BUILD_DIR)/1_synth.v: $(FLOW_RTL) flow/synth.tcl flow/synth_report.py $(FLOW_S
 # Floorplan, scan flops and power grid
 # ------------------------------------------------------------------------------
 
-$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.py flow/scan.py $(FLOW_SETTINGS)
+INPUTS_2_1_floorplan = flow/floorplan.py flow/scan.py $(FLOW_SETTINGS)
+$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v $(STAMPS_DIR)/2_1_floorplan.sha
 	$(call stage,2_1_floorplan,$(OPENROAD_PY) flow/floorplan.py)
 
-$(BUILD_DIR)/2_2_pdn.odb: $(BUILD_DIR)/2_1_floorplan.odb $(PDN_TCL) flow/common.tcl
+INPUTS_2_2_pdn = $(PDN_TCL) flow/common.tcl
+$(BUILD_DIR)/2_2_pdn.odb: $(BUILD_DIR)/2_1_floorplan.odb $(STAMPS_DIR)/2_2_pdn.sha
 	$(call stage,2_2_pdn,$(OPENROAD_RUN) $(PDN_TCL))
 
 # ------------------------------------------------------------------------------
@@ -63,14 +88,67 @@ $(BUILD_DIR)/2_2_pdn.odb: $(BUILD_DIR)/2_1_floorplan.odb $(PDN_TCL) flow/common.
 # ------------------------------------------------------------------------------
 
 # Chains are stitched by location once the flops have their global places
-$(BUILD_DIR)/3_1_gplace.odb: $(BUILD_DIR)/2_2_pdn.odb flow/global_place.tcl flow/scan.py \
-        $(SDC_FUNC) $(SDC_SHIFT)
+INPUTS_3_1_gplace = flow/global_place.tcl flow/scan.py $(SDC_FUNC) $(SDC_SHIFT)
+$(BUILD_DIR)/3_1_gplace.odb: $(BUILD_DIR)/2_2_pdn.odb $(STAMPS_DIR)/3_1_gplace.sha
 	$(call stage,3_1_gplace,$(OPENROAD_RUN) flow/global_place.tcl && \
 	    $(OPENROAD_PY) flow/scan.py $(OBJECTS_DIR)/3_1_gplace_unstitched.odb \
 	        $(BUILD_DIR)/3_1_gplace.odb $(REPORTS_DIR)/scan_chains.txt)
 
-$(BUILD_DIR)/3_2_dplace.odb: $(BUILD_DIR)/3_1_gplace.odb flow/detail_place.tcl flow/report_timing.tcl
+INPUTS_3_2_dplace = flow/detail_place.tcl flow/report_timing.tcl
+$(BUILD_DIR)/3_2_dplace.odb: $(BUILD_DIR)/3_1_gplace.odb $(STAMPS_DIR)/3_2_dplace.sha
 	$(call stage,3_2_dplace,$(OPENROAD_RUN) flow/detail_place.tcl)
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+INPUTS_4_cts = flow/cts.tcl flow/corners.tcl flow/report_timing.tcl
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_2_dplace.odb $(STAMPS_DIR)/4_cts.sha
+	$(call stage,4_cts,$(OPENROAD_RUN) flow/cts.tcl)
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$@
+
+# Insertion, skew and port flops of a stage from the tree on, one corner a session
+CLOCK_DB    ?= $(BUILD_DIR)/4_cts.odb
+CLOCK_STAGE  = $(basename $(notdir $(CLOCK_DB)))
+clock-report: scripts/clock_report.tcl
+	$(call stage,clock_$(CLOCK_STAGE)_SS,CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=SS \
+	    CLOCK_REPORT=$(REPORTS_DIR)/clock_$(CLOCK_STAGE)_SS.txt $(OPENROAD_RUN) scripts/clock_report.tcl)
+	$(call stage,clock_$(CLOCK_STAGE)_FF,CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=FF \
+	    CLOCK_REPORT=$(REPORTS_DIR)/clock_$(CLOCK_STAGE)_FF.txt $(OPENROAD_RUN) scripts/clock_report.tcl)
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+INPUTS_5_1_grt = flow/global_route.tcl flow/corners.tcl
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(STAMPS_DIR)/5_1_grt.sha
+	$(call stage,5_1_grt,$(OPENROAD_RUN) flow/global_route.tcl)
+
+INPUTS_5_2_route = flow/detail_route.tcl
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(STAMPS_DIR)/5_2_route.sha
+	$(call stage,5_2_route,$(OPENROAD_RUN) flow/detail_route.tcl)
+
+# ------------------------------------------------------------------------------
+# Fill and GDS
+# ------------------------------------------------------------------------------
+
+INPUTS_6_final = flow/final.tcl
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_route.odb $(STAMPS_DIR)/6_final.sha
+	$(call stage,6_final,$(OPENROAD_RUN) flow/final.tcl)
+
+# KLayout reads the LEFs relative to the DEF's folder, so the run-time
+# technology file is written next to the DEF with paths from there.
+$(OBJECTS_DIR)/klayout.lyt: $(KLAYOUT_TECH)
+	@mkdir -p $(OBJECTS_DIR)
+	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(OBJECTS_DIR)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(OBJECTS_DIR)/klayout.lyt
+	$(call stage,6_gds,GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" $(KLAYOUT) -zz \
+	    -rd design_name=$(DESIGN_NAME) -rd in_def=$(OBJECTS_DIR)/6_final.def \
+	    -rd in_files="$(SC_GDS)" -rd seal_file="" -rd out_file=$@ \
+	    -rd tech_file=$(OBJECTS_DIR)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py)
 
 # Unconstrained endpoints, unmatched names, illegal macros, open supplies
 check-place: $(BUILD_DIR)/3_1_gplace.odb

@@ -8,7 +8,7 @@ export BUILD_DIR        = build/opd
 export REPORTS_DIR      = build/opd/reports
 export LOGS_DIR         = build/opd/logs
 export OBJECTS_DIR      = build/opd/objects
-export NUM_THREADS      = 8
+export NUM_THREADS      = 6
 
 # ------------------------------------------------------------------------------
 # Platform
@@ -123,3 +123,45 @@ export MAX_ROUTING_LAYER     = M7
 
 # Clock wires are estimated on M5 (19 ohm/um) instead of the platform's 51
 export CLOCK_WIRE_LAYER      = M5
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_$(VT_PRIMARY)
+export CTS_BUFFERS          = BUFx12_ASAP7_75t_$(VT_PRIMARY)
+export CTS_CLUSTER_SIZE     = 30
+export CTS_CLUSTER_DIAMETER = 50
+
+# Hold is repaired to the SDC's 8 ps plus this margin at both corners, which
+# covers the moves that routed parasitics and flat timing make.
+export HOLD_MARGIN_PS       = 8
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+# At a flat 0.25, M2 and M3 carried 38% and 46% of their capacity and M4 to
+# M7 at most 14%, so capacity is taken from the lower layers to lift long
+# nets. M6 is the only horizontal layer over the SRAMs, and its strap pairs
+# leave a row of GCells without a track every 5.4 um, so it keeps the most.
+export GRT_LAYER_ADJUSTMENTS     = M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.1 M7 0.1
+export GRT_CONGESTION_ITERATIONS = 100
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+export DRT_END_ITERATION    = 64
+
+# ------------------------------------------------------------------------------
+# Fill and GDS
+# ------------------------------------------------------------------------------
+
+export FILL_CELLS           = $(foreach c,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
+                                $(c)_ASAP7_75t_$(VT_PRIMARY))
+export KLAYOUT_TECH         = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export SC_GDS               = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The SRAMs are abstracts with no layout in the kit
+export GDS_ALLOW_EMPTY      = fake.*

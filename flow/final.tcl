@@ -1,0 +1,15 @@
+# ==============================================================================
+# final.tcl    Filler cells, supply connections and the final DEF
+# ==============================================================================
+
+read_db $::env(BUILD_DIR)/5_2_route.odb
+
+# Fillers carry only the M1 rails, so they go in after routing
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+
+# The power grid stage's connection rules are kept in the database
+global_connect
+
+write_db $::env(BUILD_DIR)/6_final.odb
+write_def $::env(OBJECTS_DIR)/6_final.def

@@ -1,0 +1,65 @@
+# ==============================================================================
+# global_route.tcl    Global routing, antenna repair and timing
+# ==============================================================================
+
+source flow/corners.tcl
+source flow/report_timing.tcl
+set ::clock_tree_built 1
+load_corners $::env(BUILD_DIR)/4_cts.odb $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Layer capacity
+# ------------------------------------------------------------------------------
+
+# Signals on M2 to M7 and clocks from M4, as the platform's routing script
+# set them. The adjustments replace its flat 0.25 layer by layer.
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+global_route \
+    -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+    -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt \
+    -verbose
+
+# ------------------------------------------------------------------------------
+# Repair on the global routes
+# ------------------------------------------------------------------------------
+
+# Timing is repaired again on the routes' parasitics, which are well above the
+# placement estimate, and the changed nets are routed again incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 200
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+detailed_placement
+global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_incremental.rpt
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+repair_antennas -iterations 5
+check_antennas
+
+write_db $::env(BUILD_DIR)/5_1_grt.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+    report_checks -path_delay max -corner $corner -format end
+    report_checks -path_delay min -corner $corner -format end
+}
+report_tns
+report_timing_by_class $::env(REPORTS_DIR)/5_1_grt

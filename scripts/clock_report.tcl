@@ -1,0 +1,114 @@
+# ==============================================================================
+# clock_report.tcl    Clock insertion, skew and port register spread
+# ==============================================================================
+
+set database $::env(CLOCK_DB)
+set corner   $::env(CLOCK_CORNER)
+set report   $::env(CLOCK_REPORT)
+
+# One corner a session, so that every arrival below is that corner's own
+foreach lib $::env(LIBS_$corner) {
+    read_liberty $lib
+}
+read_db $database
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Late clock arrival at every flop of each clock
+# ------------------------------------------------------------------------------
+
+# SRAMs are left out: they hang on the register tree and are not flops
+set arrivals [dict create]
+foreach clock {clk ring_clk} {
+    foreach cell [all_registers -edge_triggered -clock $clock] {
+        if {[string match fake* [get_property $cell ref_name]]} {
+            continue
+        }
+        set pin [get_pins -of_objects $cell -filter "name == CLK"]
+        dict set arrivals $clock [get_full_name $cell] [get_property $pin arrival_max_rise]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Flops on port paths
+# ------------------------------------------------------------------------------
+
+# Clocks, resets and scan_en are left out: scan_en reaches every scan flop
+# but is held by case analysis in both modes.
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_name $port] ni {clk ring_clk rst_n ring_rst_n scan_en}} {
+        lappend data_inputs $port
+    }
+}
+set port_flops {}
+foreach path [find_timing_paths -from $data_inputs -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
+    lappend port_flops [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 100000 -slack_max 1e9] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+        continue
+    }
+    lappend port_flops [get_full_name [get_cells -of_objects $start]]
+}
+set port_flops [lsort -unique $port_flops]
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set handle [open $report w]
+puts $handle "database $database, corner $corner, late arrival at the flops' clock pins (ps)"
+puts $handle ""
+puts $handle [format "%-10s %-14s %7s %9s %9s %9s %9s %13s" \
+    clock group flops min mean max skew max_from_mean]
+foreach clock {clk ring_clk} {
+    set all [dict values [dict get $arrivals $clock]]
+    set clock_mean [mean $all]
+    set ports {}
+    foreach name $port_flops {
+        if {[dict exists $arrivals $clock $name]} {
+            lappend ports [dict get $arrivals $clock $name]
+        }
+    }
+    foreach {group values} [list all $all port $ports] {
+        if {![llength $values]} {
+            continue
+        }
+        set group_mean [mean $values]
+        set spread 0.0
+        foreach value $values {
+            set spread [expr {max($spread, abs($value - $group_mean))}]
+        }
+        set low  [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        puts $handle [format "%-10s %-14s %7d %9.1f %9.1f %9.1f %9.1f %13.1f" \
+            $clock $group [llength $values] $low $group_mean $high [expr {$high - $low}] $spread]
+    }
+
+    # Port flops against the mean of all flops, which the port budgets count from
+    if {[llength $ports]} {
+        set offset 0.0
+        foreach value $ports {
+            set offset [expr {max($offset, abs($value - $clock_mean))}]
+        }
+        puts $handle [format "%-10s %-14s %7d %39s %13.1f" $clock port_to_all [llength $ports] "" $offset]
+    }
+}
+close $handle
+
+set handle [open $report]
+puts [read $handle]
+close $handle
