@@ -19,6 +19,7 @@ cell area without macros.
    ====== ========= ============ ========= ========= ======== ========= ========= =========== =====================
    r01    (note 1)  placement    -269.3    -42.3     +18.1    n/a       n/a       15,989      ``r01_first_place``
    r02    e284054   placement    -0.4      -0.0005   +18.0    n/a       n/a       15,445      ``r02_place``
+   r03    5a457d6   global route -68.0     -1.543    -4.0     0         n/a       15,445      ``r03_route``
    ====== ========= ============ ========= ========= ======== ========= ========= =========== =====================
 
 Note 1: r01 placed an intermediate RTL between commits c9753da and 172404b

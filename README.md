@@ -21,10 +21,11 @@ hierarchical name is light grey.*
 ## Status
 
 The design is **not signed off**. The RTL, model, testbench and flow through
-detailed placement are in place. Routing, the clock tree, GDS and the hand-off
-views are not built yet, so every layout check of the sign-off command is
-still open. The figures below are from commit `e284054` unless a row
-names another run.
+detailed placement are complete and pass their checks. The clock tree and
+global routing have run (r03) and miss the clock targets, and detailed
+routing, the GDS, the hand-off views and the full sign-off run are not done
+yet, so every layout check of the sign-off command is still open. The
+figures below are from commit `e284054` unless a row names another run.
 
 The targets are given in the following table with the measured results.
 
@@ -43,7 +44,10 @@ The targets are given in the following table with the measured results.
 | Utilization at floorplan | 53% | 53.05% (53.60% after repair) | r02 |
 | SLVT share | at most 25% of cells | 0% | synthesis of r02 |
 | Synthesized cells | about 50,000 planned | 112,231 (2.2 times the plan, review finding S12) | r02 |
-| Clock insertion, skew | 350 ps, 80 ps | open (no tree yet) | |
+| Clock insertion at SS | at most 350 ps | 379 to 503 ps (missed) | r03 |
+| Clock skew at SS | at most 80 ps | 119 ps (missed) | r03 |
+| Global route overflow | none | 0 | r03 |
+| WNS, TNS at SS after global route | met | -68.0 ps, -1.54 ns | r03 |
 | Static IR drop in the block | 0.5% | open (no analysis yet) | |
 | Liberty against flat timing | 10 ps | open (no views yet) | |
 
