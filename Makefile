@@ -62,3 +62,12 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ------------------------------------------------------------------------------
+# Shift flush of the scan chains in the placed netlist
+# ------------------------------------------------------------------------------
+
+.PHONY: scan-check
+
+scan-check:
+	bash scripts/scan_shift_check.sh

@@ -114,3 +114,10 @@ needs   = ["build/opd/3_1_gplace.odb"]
 patch   = "tests/faults/table_edit.patch"
 command = "python3 scripts/gen_fft_tables.py --check rtl/opd_fft_lane.sv"
 says    = "tables differ from scripts/gen_fft_tables.py"
+
+[[fault]]
+name    = "bypassed_scan_flop"
+build   = "python3 tests/faults/scan_break.py build/opd/3_2_dplace.odb"
+command = "bash scripts/scan_shift_check.sh"
+says    = "SCAN SHIFT CHECK FAIL"
+needs   = ["build/opd/3_2_dplace.odb", "build/opd/reports/scan_chains.txt"]

@@ -39,6 +39,7 @@ The targets are given in the following table with the measured results.
 | Path-metric bound | at most 63 | 60 | `make bound` |
 | Coverage of the RTL | 90% of lines and branches | 99.4% lines, 99.0% branches | `signoff --only coverage` |
 | Outputs known after reset (Icarus, four-state) | none unknown | none unknown | `make reset-x` |
+| Scan shift through every chain | all eight chains | 8 of 8 (2,173 or 2,174 and 114 flops) | `make scan-check` on r02 |
 | Placed WNS at SS, func | no worse than -47 ps before the tree | -0.4 ps (ideal clocks) | r02 |
 | Placed TNS at SS, func | | -0.5 ps | r02 |
 | Utilization at floorplan | 53% | 53.05% (53.60% after repair) | r02 |
@@ -77,6 +78,8 @@ script. Other targets:
 | `make floorplan` | outline, macros, pins, scan flops, taps and power grid |
 | `make place` | global placement, scan stitching, repair and legal placement |
 | `make picture` | `build/opd/reports/placement.png` |
+| `make scan-check` | shift flush of all eight chains in the placed netlist |
+| `make reset-x` | four-state run: no output unknown after reset |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the eleven testbench runs through the sign-off command |
 
