@@ -23,9 +23,10 @@ OPENROAD_RUN  := $(OPENROAD) -exit -no_init -threads $(NUM_THREADS)
 OPENROAD_PY   := $(OPENROAD) -python -exit -no_init -threads $(NUM_THREADS)
 
 # Stage inputs by content. A stage reruns when the text of its RTL, scripts,
-# constraints or settings changes, not their dates, so a fresh checkout reuses
-# the databases already in build/. A digest seen for the first time is dated
-# at the epoch, so that it trusts the databases that are already there.
+# constraints or its own sections of settings.mk changes, not their dates, so
+# a fresh checkout reuses the databases already in build/. A digest seen for
+# the first time is dated at the epoch, so that it trusts the databases that
+# are already there.
 STAMPS_DIR := $(OBJECTS_DIR)/inputs
 
 .PHONY: FORCE
@@ -33,7 +34,7 @@ FORCE:
 
 $(STAMPS_DIR)/%.sha: FORCE
 	@mkdir -p $(STAMPS_DIR)
-	@sha256sum $(INPUTS_$*) > $@.new || exit 1; \
+	@{ sha256sum $(INPUTS_$*) && flow/settings_digest.sh $(SECTIONS_$*); } > $@.new || exit 1; \
 	    if [ ! -f $@ ]; then mv $@.new $@; touch -d @0 $@; \
 	    elif cmp -s $@.new $@; then rm -f $@.new; \
 	    else mv $@.new $@; fi
@@ -64,7 +65,8 @@ ci-place:  $(BUILD_DIR)/3_1_gplace.odb check-place
 # Synthesis
 # ------------------------------------------------------------------------------
 
-INPUTS_1_synth = $(FLOW_RTL) flow/synth.tcl flow/synth_report.py $(FLOW_SETTINGS)
+INPUTS_1_synth   = $(FLOW_RTL) flow/synth.tcl flow/synth_report.py
+SECTIONS_1_synth = Platform Synthesis
 $(BUILD_DIR)/1_synth.v: $(STAMPS_DIR)/1_synth.sha
 	$(call stage,1_synth,SYNTH_FILES="$(FLOW_RTL)" SYNTH_INCLUDES="$(FLOW_INC)" TMPDIR=/tmp \
 	    $(YOSYS) -c flow/synth.tcl)
@@ -75,11 +77,13 @@ $(BUILD_DIR)/1_synth.v: $(STAMPS_DIR)/1_synth.sha
 # Floorplan, scan flops and power grid
 # ------------------------------------------------------------------------------
 
-INPUTS_2_1_floorplan = flow/floorplan.py flow/scan.py $(FLOW_SETTINGS)
+INPUTS_2_1_floorplan   = flow/floorplan.py flow/scan.py
+SECTIONS_2_1_floorplan = Platform Floorplan
 $(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v $(STAMPS_DIR)/2_1_floorplan.sha
 	$(call stage,2_1_floorplan,$(OPENROAD_PY) flow/floorplan.py)
 
-INPUTS_2_2_pdn = $(PDN_TCL) flow/common.tcl
+INPUTS_2_2_pdn   = $(PDN_TCL) flow/common.tcl
+SECTIONS_2_2_pdn = "Power grid"
 $(BUILD_DIR)/2_2_pdn.odb: $(BUILD_DIR)/2_1_floorplan.odb $(STAMPS_DIR)/2_2_pdn.sha
 	$(call stage,2_2_pdn,$(OPENROAD_RUN) $(PDN_TCL))
 
@@ -88,13 +92,15 @@ $(BUILD_DIR)/2_2_pdn.odb: $(BUILD_DIR)/2_1_floorplan.odb $(STAMPS_DIR)/2_2_pdn.s
 # ------------------------------------------------------------------------------
 
 # Chains are stitched by location once the flops have their global places
-INPUTS_3_1_gplace = flow/global_place.tcl flow/scan.py $(SDC_FUNC) $(SDC_SHIFT)
+INPUTS_3_1_gplace   = flow/global_place.tcl flow/scan.py $(SDC_FUNC) $(SDC_SHIFT)
+SECTIONS_3_1_gplace = Placement
 $(BUILD_DIR)/3_1_gplace.odb: $(BUILD_DIR)/2_2_pdn.odb $(STAMPS_DIR)/3_1_gplace.sha
 	$(call stage,3_1_gplace,$(OPENROAD_RUN) flow/global_place.tcl && \
 	    $(OPENROAD_PY) flow/scan.py $(OBJECTS_DIR)/3_1_gplace_unstitched.odb \
 	        $(BUILD_DIR)/3_1_gplace.odb $(REPORTS_DIR)/scan_chains.txt)
 
-INPUTS_3_2_dplace = flow/detail_place.tcl flow/report_timing.tcl
+INPUTS_3_2_dplace   = flow/detail_place.tcl flow/report_timing.tcl
+SECTIONS_3_2_dplace = Placement
 $(BUILD_DIR)/3_2_dplace.odb: $(BUILD_DIR)/3_1_gplace.odb $(STAMPS_DIR)/3_2_dplace.sha
 	$(call stage,3_2_dplace,$(OPENROAD_RUN) flow/detail_place.tcl)
 
@@ -102,7 +108,8 @@ $(BUILD_DIR)/3_2_dplace.odb: $(BUILD_DIR)/3_1_gplace.odb $(STAMPS_DIR)/3_2_dplac
 # Clock tree
 # ------------------------------------------------------------------------------
 
-INPUTS_4_cts = flow/cts.tcl flow/corners.tcl flow/report_timing.tcl
+INPUTS_4_cts   = flow/cts.tcl flow/corners.tcl flow/report_timing.tcl
+SECTIONS_4_cts = "Clock tree"
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_2_dplace.odb $(STAMPS_DIR)/4_cts.sha
 	$(call stage,4_cts,$(OPENROAD_RUN) flow/cts.tcl)
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$@
@@ -120,11 +127,13 @@ clock-report: scripts/clock_report.tcl
 # Routing
 # ------------------------------------------------------------------------------
 
-INPUTS_5_1_grt = flow/global_route.tcl flow/corners.tcl
+INPUTS_5_1_grt   = flow/global_route.tcl flow/corners.tcl
+SECTIONS_5_1_grt = "Global routing"
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(STAMPS_DIR)/5_1_grt.sha
 	$(call stage,5_1_grt,$(OPENROAD_RUN) flow/global_route.tcl)
 
-INPUTS_5_2_route = flow/detail_route.tcl
+INPUTS_5_2_route   = flow/detail_route.tcl
+SECTIONS_5_2_route = "Detailed routing"
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(STAMPS_DIR)/5_2_route.sha
 	$(call stage,5_2_route,$(OPENROAD_RUN) flow/detail_route.tcl)
 
@@ -132,7 +141,8 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(STAMPS_DIR)/5_2_route.sha
 # Fill and GDS
 # ------------------------------------------------------------------------------
 
-INPUTS_6_final = flow/final.tcl
+INPUTS_6_final   = flow/final.tcl
+SECTIONS_6_final = "Fill and GDS"
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_route.odb $(STAMPS_DIR)/6_final.sha
 	$(call stage,6_final,$(OPENROAD_RUN) flow/final.tcl)
 
