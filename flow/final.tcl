@@ -4,7 +4,6 @@
 
 read_db $::env(BUILD_DIR)/5_2_route.odb
 
-# Fillers carry only the M1 rails, so they go in after routing
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 

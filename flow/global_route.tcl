@@ -47,6 +47,8 @@ check_placement -verbose
 # Antennas
 # ------------------------------------------------------------------------------
 
+# The kit's technology LEF has no antenna rules and no diode cell, so both
+# steps find nothing here.
 repair_antennas -iterations 5
 check_antennas
 

@@ -143,8 +143,8 @@ export HOLD_MARGIN_PS       = 8
 
 # At a flat 0.25, M2 and M3 carried 38% and 46% of their capacity and M4 to
 # M7 at most 14%, so capacity is taken from the lower layers to lift long
-# nets. M6 is the only horizontal layer over the SRAMs, and its strap pairs
-# leave a row of GCells without a track every 5.4 um, so it keeps the most.
+# nets. M6 is the only horizontal layer over the SRAMs, where the few
+# overflows of that run lay, so it keeps the most.
 export GRT_LAYER_ADJUSTMENTS     = M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.1 M7 0.1
 export GRT_CONGESTION_ITERATIONS = 100
 
@@ -158,8 +158,9 @@ export DRT_END_ITERATION    = 64
 # Fill and GDS
 # ------------------------------------------------------------------------------
 
-export FILL_CELLS           = $(foreach c,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
-                                $(c)_ASAP7_75t_$(VT_PRIMARY))
+# Plain fillers of each Vt, which carry only the M1 rails. They go in after
+# routing, where the decap cells' own M1 could come too close to pin access.
+export FILL_CELLS           = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export KLAYOUT_TECH         = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export SC_GDS               = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
