@@ -49,5 +49,24 @@ with estimated parasitics.
    Overflow               n/a            n/a            0
    ====================== ============== ============== ==============
 
-Not done in this run: detailed routing to completion, antenna and DRC
-checks, extraction, timing with extracted parasitics and the sign-off run.
+Detailed routing started from the global-routed database with six threads.
+Pin access took 12 minutes, and after 33 minutes the first iteration was 60%
+done with 9,824 violations and 29.5 GB of memory::
+
+    Completing 60% with 9824 violations.
+    elapsed time = 00:32:49, memory = 29480.57 (MB).
+
+The run was stopped there, because a full route was estimated to end more
+than an hour after the session's last landing. Its database was not saved.
+
+Other findings of the run: placement had left all 15,401 ``scan_en`` pins on
+the port, so the tree stage now lifts the case analysis for one design
+repair (736 buffers) and reads the SDC again. Each SRAM clock pin (25 fF) has
+its own buffer beside the nearest leaf buffer of its net, because hanging the
+pins on the leaves directly slowed whole leaves. Hold repair at FF took 5,730
+buffers to its 8 ps margin, and the last legalization brought FF hold back to
+-7.4 ps. The kit's technology LEF has no antenna rules, so the antenna repair
+and check after global routing find nothing.
+
+Not done in this run: detailed routing to completion, DRC, extraction,
+timing with extracted parasitics, the GDS and the sign-off run.

@@ -22,9 +22,10 @@ hierarchical name is light grey.*
 
 The design is **not signed off**. The RTL, model, testbench and flow through
 detailed placement are complete and pass their checks. The clock tree and
-global routing have run (r03) and miss the clock targets, and detailed
-routing, the GDS, the hand-off views and the full sign-off run are not done
-yet, so every layout check of the sign-off command is still open. The
+global routing have run (r03) and miss the clock targets. Detailed routing
+was started and stopped in its first iteration, so the GDS, the hand-off
+views and the full sign-off run are not done yet, and every layout check of
+the sign-off command is still open. The
 figures below are from commit `e284054` unless a row names another run.
 
 The targets are given in the following table with the measured results.
