@@ -25,8 +25,8 @@ detailed placement are complete and pass their checks. The clock tree and
 global routing have run (r03) and miss the clock targets. Detailed routing
 was started and stopped in its first iteration, so the GDS, the hand-off
 views and the full sign-off run are not done yet, and every layout check of
-the sign-off command is still open. The
-figures below are from commit `e284054` unless a row names another run.
+the sign-off command is still open. The figures below are from commit
+`e284054` unless a row names another run.
 
 The targets are given in the following table with the measured results.
 
@@ -53,8 +53,10 @@ The targets are given in the following table with the measured results.
 | Static IR drop in the block | 0.5% | open (no analysis yet) | |
 | Liberty against flat timing | 10 ps | open (no views yet) | |
 
-Open items and their reasons are listed in `signoff/pending`, in the run
-records under `runs/` and in the review table of `doc/design_review.rst`.
+Open items and their reasons are given in the run records under `runs/` and
+in the review table of `doc/design_review.rst`. No sign-off check has been
+run on a routed layout yet, so `signoff/pending` does not exist yet; the
+checks that CI runs all pass.
 
 ## Building and testing
 
