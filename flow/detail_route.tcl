@@ -3,7 +3,7 @@
 # ==============================================================================
 
 read_db $::env(BUILD_DIR)/5_1_grt.odb
-set_thread_count $::env(NUM_THREADS)
+set_thread_count $::env(ROUTE_THREADS)
 
 set_routing_layers \
     -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -6,6 +6,7 @@ source flow/corners.tcl
 source flow/report_timing.tcl
 set ::clock_tree_built 1
 load_corners $::env(BUILD_DIR)/5_2_route.odb $::env(SDC_FUNC)
+set_thread_count $::env(ROUTE_THREADS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set started [clock seconds]

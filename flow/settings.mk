@@ -223,6 +223,10 @@ export GRT_HOLD_MARGIN_PS        = 8
 
 export DRT_END_ITERATION    = 64
 
+# Detailed routing and the ECO's routing run alone on the machine, pinned to
+# this thread count so that a rerun repeats the same wires (about 37 GB).
+export ROUTE_THREADS        = 8
+
 # ------------------------------------------------------------------------------
 # Timing ECO
 # ------------------------------------------------------------------------------
