@@ -89,9 +89,11 @@ scan-check:
 # Sign-off of the routed block
 # ------------------------------------------------------------------------------
 
-# The whole sign-off run, then the project's own checks, on the final layout
+# The whole sign-off run, then the project's own checks, on the final layout.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: final views
-	signoff run $(CONFIG) -D build=$(BUILD_DIR) -j 8; status=$$?; \
+	signoff run $(CONFIG) -D build=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS); status=$$?; \
 	    bash scripts/project_checks.sh $(BUILD_DIR) || status=1; \
 	    exit $$status
 

@@ -9,6 +9,8 @@ import re
 import sys
 import time
 
+from lef_abstract import read_macro
+
 TOP = "skagway_opd_pair"
 BLOCK = "skagway_opd"
 WEST = "u_west"
@@ -53,36 +55,7 @@ def fail(message):
 
 def read_lef(path):
     """Returns the macro size and each signal pin's direction, layer and box."""
-    pins = {}
-    size = None
-    pin = None
-    layer = None
-    in_macro = False
-    with open(path) as lef:
-        for line in lef:
-            words = line.replace(";", " ").split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                in_macro = words[1] == BLOCK
-            elif not in_macro:
-                continue
-            elif words[0] == "SIZE" and pin is None:
-                size = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN":
-                pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": []}
-            elif pin is not None and words[0] == "DIRECTION":
-                pin["direction"] = words[1]
-            elif pin is not None and words[0] == "USE":
-                pin["use"] = words[1]
-            elif pin is not None and words[0] == "LAYER":
-                layer = words[1]
-            elif pin is not None and words[0] == "RECT":
-                pin["shapes"].append((layer, *map(float, words[1:5])))
-            elif pin is not None and words[0] == "END" and words[1:] == [pin["name"]]:
-                if pin["use"] not in ("POWER", "GROUND"):
-                    pins[pin["name"]] = pin
-                pin = None
+    size, pins, _ = read_macro(path, BLOCK)
     if size is None or not pins:
         fail(f"{path} has no macro {BLOCK} with signal pins")
     return size, pins

@@ -7,6 +7,8 @@ import argparse
 import re
 import sys
 
+from lef_abstract import read_macro
+
 try:
     import klayout.db as kdb
 except ImportError:
@@ -29,43 +31,11 @@ def fail(message):
 
 def read_lef(path):
     """Macro size, and layer and box of each signal pin's shapes, in um."""
-    size = None
-    pins = {}
-    supplies = set()
-    pin = None
-    layer = None
-    in_macro = False
-    with open(path) as lef:
-        for line in lef:
-            words = line.replace(";", " ").split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                in_macro = words[1] == DESIGN
-            elif not in_macro:
-                continue
-            elif words[0] == "SIZE" and pin is None:
-                size = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN":
-                pin = {"name": words[1], "use": "SIGNAL", "direction": None, "shapes": []}
-            elif pin is None:
-                continue
-            elif words[0] == "DIRECTION":
-                pin["direction"] = words[1].lower()
-            elif words[0] == "USE":
-                pin["use"] = words[1]
-            elif words[0] == "LAYER":
-                layer = words[1]
-            elif words[0] == "RECT":
-                pin["shapes"].append((layer, *map(float, words[1:5])))
-            elif words[0] == "END" and words[1:] == [pin["name"]]:
-                if pin["use"] in ("POWER", "GROUND"):
-                    supplies.add(pin["name"])
-                else:
-                    pins[pin["name"]] = pin
-                pin = None
+    size, pins, supplies = read_macro(path, DESIGN)
     if size is None or not pins:
         fail(f"{path} has no macro {DESIGN} with signal pins")
+    for pin in pins.values():
+        pin["direction"] = (pin["direction"] or "").lower() or None
     return size, pins, supplies
 
 
