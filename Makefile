@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/opd.toml
 PYTHON  ?= python3
 
-.PHONY: all ci ci-bench ci-flow ci-early ci-rules bench cases bound picture reset-x \
+.PHONY: all ci ci-bench ci-flow ci-early ci-rules bench cases bound picture routed-picture reset-x \
     signoff project-checks
 
 # Every result to GDS, and the hand-off views
@@ -34,6 +34,10 @@ reset-x:
 
 picture: build/opd/3_2_dplace.odb
 	$(PYTHON) scripts/layout_picture.py $< build/opd/reports/placement.png
+
+# Picture of the routed layout, from the final GDS
+routed-picture: $(BUILD_DIR)/6_final.gds
+	$(or $(PYTHON_EXE),python3) scripts/routed_picture.py $< $(REPORTS_DIR)/routed.png 400 $(MACRO_LEFS)
 
 # ------------------------------------------------------------------------------
 # Checks run on every landing
