@@ -143,7 +143,8 @@ repair_design
 # stopped with a segmentation fault on the routed database, and buffering
 # stopped with RSZ-0074, because the global routes kept in a routed database
 # miss pins of some nets.
-repair_timing -setup -repair_tns $::env(ECO_TNS_PERCENT) -max_passes $::env(ECO_SETUP_PASSES) \
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+    -repair_tns $::env(ECO_TNS_PERCENT) -max_passes $::env(ECO_SETUP_PASSES) \
     -skip_buffer_removal -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 

@@ -237,6 +237,10 @@ export RCX_RULES            = $(PLATFORM_DIR)/rcx_patterns.rules
 export ECO_TNS_PERCENT      = 100
 export ECO_SETUP_PASSES     = 50
 
+# Setup is repaired to this margin, since the sign-off extraction takes its
+# own via resistances and may read a few ps worse than the stage's own
+export ECO_SETUP_MARGIN_PS  = 5
+
 # Routing rounds, the first included, before a DRT-1231 stop fails the stage
 export ECO_ROUTE_ROUNDS     = 4
 
