@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/opd.toml
 PYTHON  ?= python3
 
-.PHONY: all ci ci-bench ci-flow ci-early ci-rules bench cases bound picture routed-picture reset-x \
+.PHONY: all ci ci-bench ci-flow ci-early ci-rules bench cases bound picture routed-picture route-probe reset-x \
     signoff project-checks
 
 # Every result to GDS, and the hand-off views
@@ -34,6 +34,16 @@ reset-x:
 
 picture: build/opd/3_2_dplace.odb
 	$(PYTHON) scripts/layout_picture.py $< build/opd/reports/placement.png
+
+# The detailed router's first iterations on the global-routed database, with
+# its markers after each iteration, and no database written
+PROBE_DB         ?= $(BUILD_DIR)/5_1_grt.odb
+PROBE_ITERATIONS ?= 1
+route-probe:
+	@mkdir -p $(REPORTS_DIR)
+	PROBE_DB=$(PROBE_DB) PROBE_ITERATIONS=$(PROBE_ITERATIONS) PROBE_THREADS=$(ROUTE_THREADS) \
+	    PROBE_DRC=$(REPORTS_DIR)/route_probe.drc $(OPENROAD_RUN) scripts/route_probe.tcl \
+	    2>&1 | tee $(REPORTS_DIR)/route_probe.log
 
 # Picture of the routed layout, from the final GDS
 routed-picture: $(BUILD_DIR)/6_final.gds

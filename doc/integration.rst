@@ -34,6 +34,15 @@ two instances must fit in the rest. A repeated 1.2 mm route on M7 takes about
 target, read from the block's Liberty, and the top must budget the remaining
 time for the route.
 
+On the global-routed database of run r08, with estimated parasitics, the
+late library at SS gives 176.9 ps for the west side (setup of ``casc_in``)
+and 160.4 ps for the east side (clock to ``casc_out``), both counted from
+the mean clock arrival at the registers. Two instances timed from the views
+meet setup at SS with 154.0 ps to spare when joined by a repeated 1.2 mm
+route on M7, and with 625.3 ps when abutted; hold is met at SS, TT and FF.
+These figures are repeated on the routed, extracted layout before
+release.
+
 3 Register ring
 ===============
 
@@ -50,6 +59,12 @@ master reads DONE or NACK and the read data from the frame that returns.
 
 ``clk`` must reach the block's pin so that the block's own insertion delay of
 at most 350 ps lines up with the chip's other registers on the cascade path.
+After global routing (run r08, SS, estimated parasitics) the block's tree
+reaches its flops 250 to 320 ps after the pin and the SRAM clock pins up to
+332 ps after it, and the mean arrival at the registers, from which every
+port budget counts, is 262.9 ps (``skagway_opd_ss_clocks.txt``). The chip's
+tree should deliver ``clk`` to the pin that much ahead of its own
+registers on the cascade path.
 ``ring_clk`` is asynchronous to ``clk``. Each reset is asynchronous and
 active low, may be asserted alone and may be of any width that its
 synchronizer captures. Both resets take effect on clock edges, two to three
@@ -59,8 +74,17 @@ record without its own bytes, and ring commands addressed to it return
 NACK.
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` high. Chains 0 to 6
-run on ``clk`` and chain 7 on ``ring_clk``. ``scan_in`` and ``scan_out`` have
-budgets of half the shift period.
+run on ``clk`` and hold 2,165 or 2,166 flops each (15,161 in all), and chain
+7 runs on ``ring_clk`` and holds the 117 ring-domain flops (run r08's
+stitching, ``scan_chains.txt``). A full load therefore takes 2,166 shift
+cycles. The scan flops have only an inverted output, so each chain inverts
+the bit it shifts at every stage: the pattern tools must model the chains
+from the netlist of the views. ``scan_in`` and ``scan_out`` have budgets of
+half the shift period (5 ns) in shift mode. ``scan_en`` must be steady
+before the first shift edge and stay high through the load; in functional
+mode it is held at 0, and the SDC times it as an input of ``clk`` with a
+budget of half the functional period (470.5 ps), because it reaches both
+clocks' flops and the test enables of the clock gates.
 
 5 Power
 =======
@@ -118,3 +142,26 @@ within 0.9 ps of flat timing at SS, TT and FF. These figures are repeated on
 the routed, extracted layout before release. The clock arcs inside the
 libraries come from the timing model writer without derates, and the model
 assumes an ideal edge at ``clk``.
+
+7 Estimates
+===========
+
+The seven SRAM macros come with a typical-corner Liberty view only, and with
+no layout (their GDS cells are empty; the checks take them as their LEF
+pins). Every figure that passes through them is therefore an estimate:
+
+- Timing of every path into or out of an SRAM at SS and FF. The typical
+  tables stand in for both corners, with a derate of 10% (twice the 5% of
+  the standard cells) in the constraints and in the views. This covers the
+  read paths of the channel estimate, the deinterleaver, the survivor
+  register file and the color table, and the hold of the SRAM inputs.
+- The SRAM clock pins' arrival, which the tree places 40 ps after the
+  flops' target, rests on the typical setup and hold tables.
+- The macros' power (7 mW for each 256x128, 3 mW for the 64x64 and 1.5 mW
+  for the 64x28) is what the views state, not a measured figure, so the
+  block's power and its static drop at the macros are estimates too.
+- The DRC and LVS checks do not see inside the macros (the kit has no
+  antenna rules).
+
+The standard-cell figures are from the kit's SS, TT and FF libraries with
+extracted parasitics and are not estimates in this sense.

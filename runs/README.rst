@@ -25,6 +25,7 @@ cell area without macros.
    r06    b5adb68   global route -14.9     -0.357    +0.7     0         n/a       15,413      ``r06_rename``
    r07    9d8f850   clock tree   -1.2      -0.003    +4.7     n/a       n/a       15,413      ``r07_clock_grid``
    r08    743cb6a   global route 0.0       0.0       -2.7     0         n/a       15,506      ``r08_netlist``
+   r09    74f4112   route, stop  n/a       n/a       n/a      0         72 / n/a  15,506      ``r09_route``
    ====== ========= ============ ========= ========= ======== ========= ========= =========== =====================
 
 Note 1: r01 placed an intermediate RTL between commits c9753da and 172404b
@@ -37,4 +38,6 @@ The area column is the standard-cell area at the floorplan, with every flop
 counted at its scan-flop size. r07 keeps the netlist of r06 with the new
 grid and tree, and stops at the clock tree, because its global route was
 stopped. r08 has the synthesis that keeps every register and runs to global
-routing. Timing before routing is estimated.
+routing. Timing before routing is estimated. r09 is the detailed route of r08's
+global-routed database, stopped in its seventh iteration with 72 router
+violations left; it wrote no database, so it has no timing of its own.

@@ -25,8 +25,15 @@ The design is **not signed off**. The RTL is frozen at commit `18c9fdc`, and
 its layout has not been routed yet: the last routed layout (run r04) is of
 an older netlist, and its sign-off run found the misses that the flow has
 been reworked for since. The current flow takes the frozen RTL to global
-routing (runs r06 to r08, Table 1 of `runs/README.rst`) with these changes,
-each judged at placement or global routing:
+routing (runs r06 to r08, Table 1 of `runs/README.rst`). The detailed route
+of r08's global-routed database (run r09) came down from 24,330 violations
+to 72 in five iterations and then stalled on 69 rect-only markers on M4 and
+M5, with 17 to 26 minutes an iteration; it was stopped after 3 h 53 min
+without a database. The places of those markers are the open fact: the
+router now writes its markers after every iteration, and `make route-probe`
+runs its first iterations alone to read them. The ECO stage, the GDS and
+the sign-off run of the frozen RTL wait for that route. The changes since
+r04, each judged at placement or global routing:
 
 - Synthesis keeps every register's RTL name and function, and the rtl check
   finds no register differing on the synthesized netlist (286 before).
@@ -88,8 +95,9 @@ scripts, at the commit named in each run record.
 | Workload power | reported | 80.05 mW at TT | sign-off run r04 |
 | Liberty against flat timing | 10 ps, early and late | 0.8 ps at SS, TT and FF (estimated parasitics) | project check, r06 database |
 | SDC of the views against the flow's | same slack | within 0.001 ps on every endpoint | project check, r06 database |
-| Cascade sides against 200 ps at SS | 200 ps each | west 220.7 ps, east 219.9 ps (before the early cascade taps) | project check, r06 database |
-| Two-instance timing | met, model within 10 ps of flat | model within 0.9 ps; input side 208.5 ps abutted, 225.2 ps at 1.2 mm | project check, r06 database |
+| Cascade sides against 200 ps at SS | 200 ps each | west 176.9 ps, east 160.4 ps (estimated parasitics) | project check, r08 database after global routing (r09 record) |
+| Two-instance timing | met, model within 10 ps of flat | every slack met, model within 1.0 ps of flat at SS, TT and FF; input side 165.0 ps abutted, 181.5 ps at 1.2 mm (estimated parasitics) | project check, r08 database after global routing (r09 record) |
+| Detailed routing | no violation | 72 left when stopped in iteration 7 (69 rect-only on M2, M4, M5) | r09 |
 
 Coverage gaps that remain are listed with their reasons in `tb/README.rst`,
 with the mutants that no test at the ports can tell apart.
@@ -126,6 +134,8 @@ of 20, most of it the synthesis and the mutants. Other targets:
 | `make signoff` | all of the above, `signoff run signoff/opd.toml` in full, then every project check |
 | `make project-checks` | SLVT share, pin matching, floorplan rules, clock insertion and skew, four-state reset, scan shift, Liberty against flat, SDC of the views, pin consistency of the views, cascade sides, two-instance timing |
 | `make picture` | `build/opd/reports/placement.png` |
+| `make routed-picture` | `build/opd/reports/routed.png`, M3 to M7 and the macros of the final GDS |
+| `make route-probe` | the detailed router's first iteration on `5_1_grt.odb` (`PROBE_ITERATIONS`), with its markers in `reports/route_probe.drc`, and no database |
 | `make scan-check` | shift flush of all eight chains in the placed netlist |
 | `make reset-x` | four-state run: no output unknown after reset |
 | `make cases` | regenerates `tests/cases/` from the reference model |
