@@ -35,10 +35,10 @@ reset-x:
 picture: build/opd/3_2_dplace.odb
 	$(PYTHON) scripts/layout_picture.py $< build/opd/reports/placement.png
 
-# The detailed router's first iterations on the global-routed database, with
-# its markers after each iteration, and no database written
+# The detailed router's first iterations on the global-routed database, up
+# to iteration PROBE_ITERATIONS, with its markers, and no database written
 PROBE_DB         ?= $(BUILD_DIR)/5_1_grt.odb
-PROBE_ITERATIONS ?= 1
+PROBE_ITERATIONS ?= 0
 route-probe:
 	@mkdir -p $(REPORTS_DIR)
 	PROBE_DB=$(PROBE_DB) PROBE_ITERATIONS=$(PROBE_ITERATIONS) PROBE_THREADS=$(ROUTE_THREADS) \

@@ -9,12 +9,9 @@ set_routing_layers \
     -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The markers are written after every iteration too, so that a route that
-# stalls shows where
 detailed_route \
     -droute_end_iter $::env(DRT_END_ITERATION) \
     -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
-    -drc_report_iter_step 1 \
     -verbose 1
 
 write_db $::env(BUILD_DIR)/5_2_route.odb

@@ -75,12 +75,25 @@ so their places were not read in this run. From iteration 5 on, the router
 worked on them with one or two threads only, and memory rose to 44 GB of
 the machine's 47.
 
-3 Cause and next step
+3 Probe of the first iteration
+==============================
+
+To read the places of the markers without a whole route, the router was run
+again on the same database through ``make route-probe`` with
+``-droute_end_iter 1`` and ``-drc_report_iter_step 1`` (commit c613ef9,
+``probe_log.txt``). Its first iteration repeated r09's counts at every step
+(24,330 at the end, in the same table), so the router repeats itself at 8
+threads. It wrote no marker file after iteration 0, and went on into
+iteration 1, so an end iteration of 1 runs iterations 0 and 1. The probe
+was stopped in iteration 1 after 71 minutes, to leave the machine to the
+continuous-integration check before this run was recorded. The option that
+was meant to write markers after each iteration has been taken out of the
+routing stage again, since it was not seen to write anything.
+
+4 Cause and next step
 =====================
 
-The places of the rect-only markers are the missing fact. The router now
-writes its markers after every iteration (``-drc_report_iter_step 1``), in
-the routing stage and in a probe (``make route-probe``) that runs only the
-first iterations and writes no database, so that the places come from a
-run of about 75 minutes rather than from a whole route. The next full route
-is to run with that cause removed.
+The places of the rect-only markers are still the missing fact. The probe
+now stops after iteration 0 by default (``PROBE_ITERATIONS = 0``, not yet
+run), when the router writes its markers at its end, about 70 minutes in.
+The next full route is to run with their cause removed.

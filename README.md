@@ -29,9 +29,10 @@ routing (runs r06 to r08, Table 1 of `runs/README.rst`). The detailed route
 of r08's global-routed database (run r09) came down from 24,330 violations
 to 72 in five iterations and then stalled on 69 rect-only markers on M4 and
 M5, with 17 to 26 minutes an iteration; it was stopped after 3 h 53 min
-without a database. The places of those markers are the open fact: the
-router now writes its markers after every iteration, and `make route-probe`
-runs its first iterations alone to read them. The ECO stage, the GDS and
+without a database. The places of those markers are the open fact: a
+probe of the router's first iterations (`make route-probe`) repeated r09's
+first count exactly but wrote no markers before it was stopped, and now
+stops after iteration 0, when the router writes them. The ECO stage, the GDS and
 the sign-off run of the frozen RTL wait for that route. The changes since
 r04, each judged at placement or global routing:
 
@@ -135,7 +136,7 @@ of 20, most of it the synthesis and the mutants. Other targets:
 | `make project-checks` | SLVT share, pin matching, floorplan rules, clock insertion and skew, four-state reset, scan shift, Liberty against flat, SDC of the views, pin consistency of the views, cascade sides, two-instance timing |
 | `make picture` | `build/opd/reports/placement.png` |
 | `make routed-picture` | `build/opd/reports/routed.png`, M3 to M7 and the macros of the final GDS |
-| `make route-probe` | the detailed router's first iteration on `5_1_grt.odb` (`PROBE_ITERATIONS`), with its markers in `reports/route_probe.drc`, and no database |
+| `make route-probe` | the detailed router on `5_1_grt.odb` up to iteration `PROBE_ITERATIONS` (0), with its markers in `reports/route_probe.drc`, and no database |
 | `make scan-check` | shift flush of all eight chains in the placed netlist |
 | `make reset-x` | four-state run: no output unknown after reset |
 | `make cases` | regenerates `tests/cases/` from the reference model |
