@@ -41,7 +41,7 @@ PROBE_DB         ?= $(BUILD_DIR)/5_1_grt.odb
 PROBE_ITERATIONS ?= 0
 route-probe:
 	@mkdir -p $(REPORTS_DIR)
-	PROBE_DB=$(PROBE_DB) PROBE_ITERATIONS=$(PROBE_ITERATIONS) PROBE_THREADS=$(ROUTE_THREADS) \
+	set -o pipefail; PROBE_DB=$(PROBE_DB) PROBE_ITERATIONS=$(PROBE_ITERATIONS) PROBE_THREADS=$(ROUTE_THREADS) \
 	    PROBE_DRC=$(REPORTS_DIR)/route_probe.drc $(OPENROAD_RUN) scripts/route_probe.tcl \
 	    2>&1 | tee $(REPORTS_DIR)/route_probe.log
 
