@@ -2,7 +2,7 @@
 # final.tcl    Filler cells, supply connections and the final DEF
 # ==============================================================================
 
-read_db $::env(BUILD_DIR)/5_3_eco.odb
+read_db $::env(BUILD_DIR)/5_4_cascade.odb
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

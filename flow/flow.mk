@@ -50,7 +50,7 @@ define stage
     exit $$status
 endef
 
-.PHONY: synth floorplan pdn place cts clock-report clock-check grt route eco final ci-place check-place \
+.PHONY: synth floorplan pdn place cts clock-report clock-check grt route eco cascade final ci-place check-place \
     check-floorplan clean-flow grid-drc ir-model
 
 synth:     $(BUILD_DIR)/1_synth.v
@@ -61,6 +61,7 @@ cts:       $(BUILD_DIR)/4_cts.odb
 grt:       $(BUILD_DIR)/5_1_grt.odb
 route:     $(BUILD_DIR)/5_2_route.odb
 eco:       $(BUILD_DIR)/5_3_eco.odb
+cascade:   $(BUILD_DIR)/5_4_cascade.odb
 final:     $(BUILD_DIR)/6_final.gds
 ci-place:  $(BUILD_DIR)/3_1_gplace.odb check-place
 
@@ -159,9 +160,15 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(STAMPS_DIR)/5_3_eco.sha
 # Fill and GDS
 # ------------------------------------------------------------------------------
 
+# The cascade inputs' chains to a faster Vt where hold allows, in place
+INPUTS_5_4_cascade   = flow/cascade_trim.tcl
+SECTIONS_5_4_cascade = "Cascade trim"
+$(BUILD_DIR)/5_4_cascade.odb: $(BUILD_DIR)/5_3_eco.odb $(STAMPS_DIR)/5_4_cascade.sha
+	$(call stage,5_4_cascade,$(OPENROAD_RUN) flow/cascade_trim.tcl)
+
 INPUTS_6_final   = flow/final.tcl
 SECTIONS_6_final = "Fill and GDS"
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_eco.odb $(STAMPS_DIR)/6_final.sha
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_4_cascade.odb $(STAMPS_DIR)/6_final.sha
 	$(call stage,6_final,$(OPENROAD_RUN) flow/final.tcl)
 
 # KLayout reads the LEFs relative to the DEF's folder, so the run-time

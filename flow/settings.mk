@@ -309,6 +309,21 @@ export ECO_ROUTE_ROUNDS     = 4
 export ECO_CHECK_MARGIN_UM  = 1.0
 
 # ------------------------------------------------------------------------------
+# Cascade trim
+# ------------------------------------------------------------------------------
+
+# The cells of each cascade input's chain go to a faster Vt, one step at a
+# time, while the west figure is above this, and as long as hold keeps
+# HOLD_MARGIN_PS plus this guard at SS, TT and FF (the sign-off run picks
+# its reference register one corner at a time). The design target is 200 ps
+# at SS. The hand-off model takes the ports without a driving cell, at a
+# 50 ps input slew, and read casc_in[65] 6.8 ps above this stage's figure in
+# r16 (239.5 against 232.7 ps), so the stage aims 15 ps under the target.
+export CASC_TRIM_PORTS          = casc_in*
+export CASC_TRIM_TARGET_PS      = 185
+export CASC_TRIM_HOLD_GUARD_PS  = 4
+
+# ------------------------------------------------------------------------------
 # Fill and GDS
 # ------------------------------------------------------------------------------
 
