@@ -316,11 +316,14 @@ export ECO_CHECK_MARGIN_UM  = 1.0
 # time, while the west figure is above this, and as long as hold keeps
 # HOLD_MARGIN_PS plus this guard at SS, TT and FF (the sign-off run picks
 # its reference register one corner at a time). The design target is 200 ps
-# at SS. The hand-off model takes the ports without a driving cell, at a
-# 50 ps input slew, and read casc_in[65] 6.8 ps above this stage's figure in
-# r16 (239.5 against 232.7 ps), so the stage aims 15 ps under the target.
+# at SS. This stage reads the ports behind the SDC's driving cell; the
+# hand-off model at a 50 ps input slew read casc_in[65] 6.8 ps higher in
+# r16 (239.5 against 232.7 ps), and two instances 1.2 mm apart, whose
+# repeated route drives the port with a slower edge, 11.8 ps higher
+# (244.5 ps). The stage aims 20 ps under the target, which leaves 8 ps
+# beyond the larger of the two.
 export CASC_TRIM_PORTS          = casc_in*
-export CASC_TRIM_TARGET_PS      = 185
+export CASC_TRIM_TARGET_PS      = 180
 export CASC_TRIM_HOLD_GUARD_PS  = 4
 
 # ------------------------------------------------------------------------------
