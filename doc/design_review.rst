@@ -69,7 +69,7 @@ Table 1 lists every finding with the test or run that covers it.
      - A repeated 1.2 mm route on M7 takes about 440 ps at SS, more than the 283 ps outside the 329 ps inside.
      - high
      - Cascade flops at their pins behind one buffer, 200 ps per side as a design target
-     - Two-instance timing script at SS, TT and FF (open, after routing)
+     - Two-instance timing script at SS, TT and FF, abutted and 1.2 mm apart, from the views and flat (r17, the release 1.0 layout: every slack met, least 66.8 ps, hold at FF abutted; setup at 1.2 mm 116.0 ps; model within 2.3 ps of flat at SS, 1.7 at TT, 1.3 at FF; input side 175.6 ps abutted and 188.2 ps at 1.2 mm, output side 158.7 and 162.2 ps, against the 200 ps design target; r16 read 228.1 and 244.5 ps on the input side before the cascade stage; closed)
    * - R8
      - The split of the 2% drop left the chip 0.5%, too little for a grid at the macros' power density.
      - medium

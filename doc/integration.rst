@@ -34,21 +34,21 @@ two instances must fit in the rest. A repeated 1.2 mm route on M7 takes about
 target, read from the block's Liberty, and the top must budget the remaining
 time for the route.
 
-On the final, extracted layout of run r16 (the signed-off layout), the
-late library at SS gives 239.5 ps for the west side (setup of ``casc_in``)
-and 187.3 ps for the east side (clock to ``casc_out``), both counted from
-the mean clock arrival at the registers (264.7 ps at SS). The west side is
-over its 200 ps design target: every ``casc_in`` path carries hold buffers
-(four on ``casc_in[65]``) and keeps about 45 ps more hold slack at FF than
-it needs. This is an open item; until it is closed, the route into
-``casc_in`` from the neighbour to the west gets 40 ps less than the 200 ps
-target would leave it. Two
-instances timed from the views meet setup at SS with 75.9 ps to spare when
-joined by a repeated 1.2 mm route on M7 (78.3 ps flat), and with 546.1 ps
-when abutted; hold is met at SS, TT and FF, and every model figure is
-within 2.4 ps of flat timing. The input side of the pair reads 228.1 ps
-abutted and 244.5 ps at 1.2 mm against the same 200 ps target. Run r08's
-global-routed estimate had given 176.9 and 160.4 ps.
+On the final, extracted layout of run r17 (release 1.0), the late
+library at SS gives 184.1 ps for the west side (setup of ``casc_in``,
+worst at ``casc_in[124]``) and 187.3 ps for the east side (clock to
+``casc_out``), both counted from the mean clock arrival at the registers
+(264.7 ps at SS), so both sides are within their 200 ps design target.
+The cascade stage of the flow brings the west side there by setting the
+``casc_in`` chains' buffers one Vt step faster where hold from the port
+keeps its margin at SS, TT and FF (r16, before it: 239.5 ps). Two
+instances timed from the views meet setup at SS with 116.0 ps to spare
+when joined by a repeated 1.2 mm route on M7 (118.1 ps flat), and with
+585.0 ps when abutted; hold is met at SS, TT and FF, least 66.8 ps at FF
+between abutted instances, and every model figure is within 2.3 ps of
+flat timing. The input side of the pair reads 175.6 ps abutted and
+188.2 ps at 1.2 mm, where the route's slower edge reaches the port, and
+the output side 158.7 and 162.2 ps, against the same 200 ps target.
 
 3 Register ring
 ===============
@@ -66,7 +66,7 @@ master reads DONE or NACK and the read data from the frame that returns.
 
 ``clk`` must reach the block's pin so that the block's own insertion delay of
 at most 350 ps lines up with the chip's other registers on the cascade path.
-On the final, extracted layout (run r16, SS) the block's tree reaches its
+On the final, extracted layout (run r17, release 1.0, SS) the block's tree reaches its
 flops 256.3 to 326.9 ps after the pin (skew 70.5 ps) and the SRAM clock
 pins 310.6 to 331.6 ps after it, and the mean arrival at the registers,
 from which every port budget counts, is 264.7 ps with the sign-off
@@ -83,7 +83,7 @@ NACK.
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` high. Chains 0 to 6
 run on ``clk`` and hold 2,165 or 2,166 flops each (15,158 in all), and chain
-7 runs on ``ring_clk`` and holds the 117 ring-domain flops (run r16's
+7 runs on ``ring_clk`` and holds the 117 ring-domain flops (run r17's
 stitching, ``scan_chains.txt``; every chain flushes on the final netlist). A full load therefore takes 2,166 shift
 cycles. The scan flops have only an inverted output, so each chain inverts
 the bit it shifts at every stage: the pattern tools must model the chains
@@ -105,7 +105,7 @@ the chip's grid above the block must be dense. The block's own static drop
 was 2.14% in its first routed layout (run r04), against its share of 0.5%,
 worst at the survivor register file by the south edge. The grid now gives
 each SRAM a grid of its own and joins only adjacent layers (specification
-12.3), and the signed-off layout (run r16) drops 0.36% of VDD and 0.39% of
+12.3), and the signed-off layout (run r17) drops 0.36% of VDD and 0.39% of
 VSS, worst at the color table, fed from its M9 pins. The block draws 82.1
 mW at TT in the workload run.
 
@@ -145,10 +145,10 @@ flow's constraints do (within 0.001 ps on every endpoint). The LEF, the GDS
 pin shapes and the pin-order file are checked to agree in name, layer and
 position, with every east pin at its west partner's offset and layer.
 
-On the signed-off layout of run r16, the libraries are within 0.77 ps of
-flat timing on all 846 figures of each corner, early and late, and two
-chained instances timed from the views are within 2.4 ps of flat timing
-at SS, 1.7 ps at TT and 1.4 ps at FF. The clock arcs inside the
+On the signed-off layout of run r17 (release 1.0), the libraries are
+within 0.77 ps of flat timing on all 846 figures of each corner, early and
+late, and two chained instances timed from the views are within 2.3 ps of
+flat timing at SS, 1.7 ps at TT and 1.3 ps at FF. The clock arcs inside the
 libraries come from the timing model writer without derates, and the model
 assumes an ideal edge at ``clk``.
 
@@ -165,7 +165,7 @@ pins). Every figure that passes through them is therefore an estimate:
   read paths of the channel estimate, the deinterleaver, the survivor
   register file and the color table, and the hold of the SRAM inputs.
 - The SRAM clock pins' arrival, which the tree places 20 ps after the
-  flops' target (23.4 ps after the flops' mean in run r16), rests on the
+  flops' target (23.4 ps after the flops' mean in run r17), rests on the
   typical setup and hold tables.
 - The macros' power (7 mW for each 256x128, 3 mW for the 64x64 and 1.5 mW
   for the 64x28) is what the views state, not a measured figure, so the

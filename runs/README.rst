@@ -33,6 +33,7 @@ cell area without macros.
    r14    1da0ae4   global route 0.0       0.0       +4.8     0         n/a       15,506      ``r14_grid``
    r15    074ddfb   route, ECO   -26.2     -0.068    -7.6     0         1 / n/a   15,506      ``r15_route``
    r16    (note 7)  GDS, signoff +6.2      0.0       +5.4     0         0 / pass  15,506      ``r16_route``
+   r17    3ebf4ac   release      +6.2      0.0       +5.4     0         0 / pass  15,506      ``r17_cascade``
    ====== ========= ============ ========= ========= ======== ========= ========= =========== =====================
 
 Note 1: r01 placed an intermediate RTL between commits c9753da and 172404b
@@ -73,3 +74,8 @@ of commit 5589752 (record ``r16_tree`` for the tree), the ECO stage of
 commit 55441ac, and the sign-off run from a clean checkout of commit
 e6479bb; its figures are that run's (``runs/signoff.csv``), and its hold
 figure is at FF. It is the first layout with SIGNOFF PASS.
+
+Note 8: r17 is r16's ECO database with the cascade trim stage of commit
+3ebf4ac (Vt swaps in place on the ``casc_in`` chains, no route changed),
+the final stage, the views and ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of that commit. It is release 1.0.

@@ -12,50 +12,56 @@ SS corner.
 
 ![Routed layout](runs/r16_route/routed.png)
 
-*Final layout of run r16, the frozen RTL after the ECO stage (die 186.624 x
-233.280 um), drawn from its GDS by `make routed-picture`: M3 to M7 in
-colour, SRAM macros in dark grey.*
+*Final layout of runs r16 and r17 (release 1.0), the frozen RTL after the
+ECO stage (die 186.624 x 233.280 um), drawn from the GDS by `make
+routed-picture`: M3 to M7 in colour, SRAM macros in dark grey. r17's
+cascade stage swaps cells' Vt only and changes no shape on those layers.*
 
 ## Status
 
-**SIGNOFF PASS at level `opd`**: run r16 (tree and route with the flow of
-commit `5589752`, ECO stage of commit `55441ac`), signed off by `signoff
-run signoff/opd.toml` in full from a clean checkout of commit `e6479bb`
-beside the locked limits (`make signoff`; record `runs/r16_route/record.rst`,
-excerpt `runs/r16_route/signoff.txt`, figures in `runs/signoff.csv`): 29
-checks pass, 5 do not apply (frozen, antenna, rebuilt, levels, and record,
-which a `--record` run writes instead of comparing), and no item of the
-sign-off run is open: setup at SS +6.2 ps, hold at FF +5.4 ps
-and at TT +14.0 ps in both modes, no pin over the slew or capacitance
-limits, no routing violation, short or open, LVS, DRC and equivalence
-pass, static drop 0.36% of VDD and 0.39% of VSS, clock skew 70.5 ps among
-the flops, insertion 331.6 ps, 82.1 mW at TT.
+**Release 1.0 is commit `3ebf4ac`**, signed off at level `opd` in run
+r17: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+commit `3ebf4ac` beside the locked limits gave **SIGNOFF PASS**, 30 checks
+passed (the record among them, against `runs/signoff.csv`), 4 not
+applicable (frozen, antenna, rebuilt, levels), and every one of the
+thirteen project checks passed from the same checkout (record
+`runs/r17_cascade/record.rst`, excerpts `runs/r17_cascade/signoff.txt` and
+`runs/r17_cascade/project_checks.txt`). Setup at SS +6.2 ps, hold at FF
++5.4 ps and at TT +14.0 ps in both modes, no pin over the slew or
+capacitance limits, no routing violation, short or open, LVS, DRC and
+equivalence pass, static drop 0.36% of VDD and 0.39% of VSS at the color
+table, 82.1 mW at TT. Nothing is open in
+`signoff/pending`. The later commits change only documents and records.
 
-**Open**: the 200 ps design target of each cascade side. The west side
-reads 239.5 ps at SS (the east side 187.3 ps), and two chained instances
-read 228.1 ps abutted and 244.5 ps at 1.2 mm on the input side, although
-every slack of the pair is met and the models agree with flat timing
-within 2.4 ps. Every `casc_in` path carries hold buffers from the tree
-stage's hold repairs in func and shift mode (four on `casc_in[65]`), and
-keeps about 45 ps of hold slack at FF that it does not need. Taking them out
-needs an ECO step that deletes cells, which is not written yet. The two
-project checks that read the target, `cascade_sides` and `two_instance`,
-fail and stand in `signoff/pending`; the other eleven pass (run from the
-same checkout, `runs/r16_route/project_checks.txt`). The hand-off
-release (1.0) waits for this item.
+Run r17 is run r16's layout with one more stage. r16 had signed off with
+one target open, the west cascade side at 239.5 ps against the 200 ps
+design target: every `casc_in` bit passes its input buffer and three or
+four BUFx2 hold buffers from the tree stage's repair. The new stage
+`5_4_cascade` (`flow/cascade_trim.tcl`) swaps those cells, in place, one
+Vt step faster at a time while hold from the port keeps 12 ps at SS, TT
+and FF: 531 swaps on 124 of the 128 ports, no route changed. A Vt step
+gains about 3.8 ps at SS per ps of hold, against about 2.3 for removing a
+buffer. The hand-off model now reads the west side at **184.1 ps** and the
+east side at 187.3 ps against 200, and two chained instances read the
+input side at 175.6 ps abutted and 188.2 ps at 1.2 mm; every slack of the
+pair is met (least 66.8 ps, hold at FF between abutted instances) and the
+models agree with flat timing within 2.3 ps at SS, 1.7 at TT and 1.3 at
+FF. The picture above is drawn from r16's GDS; a Vt swap changes no
+shape on the layers it draws.
 
-The ECO stage of r16 needed five attempts (record `r16_route`): the last
-two causes were the router's own reading of the tree nets' double-spacing
-rules on routes read back from the database (490 markers in every pass,
-none of them found by `check_drc` at the twelve places tried, and a DRT-1231 stop when it broke them up),
-fixed by taking those rules off the nets that keep their wires for the
-ECO's route, and a whole-die `check_drc` that held 46 GB, now run on the
-routed nets' boxes. The stage then made 408 Vt swaps in place and one hold
-buffer, routed its 2 nets in one pass of 8.7 min, and ended in 32 min.
+One weakness of the flow is known and not fixed in this release: each
+stage reads its SDC as it loads the database, before any parasitics, so
+the reference register of the port budgets is picked on delays without
+wires until the SDC is read again. The hold repairs of the tree and
+global-route stages count from that pick; on the tree database the
+cascade inputs had 27 to 35 ps of hold slack beyond their margin,
+depending on which pick counts (record `r17_cascade`, section 1).
+Reading the SDC after the parasitics changes every stage from the tree on.
 
 A whole rebuild takes about 55 min to global routing, 45 min of detailed
-routing, 32 min of ECO and 26 min of views on this machine; the sign-off
-run took 60 min at `-j 8`, and the project checks about 45 min beside it.
+routing, 32 min of ECO, 12 min of the cascade stage and 23 min of views on
+this machine; the release run's sign-off took 60 min at `-j 8`, and the
+project checks 27 min after it.
 
 Changes since r04, each judged at placement or global routing:
 
@@ -75,6 +81,8 @@ Changes since r04, each judged at placement or global routing:
   early (r16: 80.5 to 70.5 ps).
 - Setup is repaired to a 20 ps margin with SLVT swaps after global
   routing, and hold in both modes.
+- The cascade stage swaps the `casc_in` chains' cells to a faster Vt where
+  hold allows (r17: west side 239.5 to 184.1 ps).
 - The hand-off views carry late and early libraries, per-mode SDC and pin
   checks, and agree with flat timing within 1 ps (r10: 0.72 ps routed).
 
@@ -87,46 +95,46 @@ RTL has 113,059 cells (run r16). An RTL change needs a reason from a
 report, a review finding or a failing test.
 
 The targets are given in the following table with the measured results.
-Unless a row says otherwise, the figures are those of run r16's final
-layout: the sign-off run from a clean checkout of commit `e6479bb` and the
-project checks of that build (`make signoff`). The figures after the tree
+Unless a row says otherwise, the figures are those of run r17 (release
+1.0): the sign-off run with `--release` from a clean checkout of commit
+`3ebf4ac` and the project checks of that build (`make signoff`). The figures after the tree
 are estimates with estimated parasitics; r13 (commit `8ed752a`) and r10
 (commit `662c8c6`) are earlier layouts, and r04 an older netlist (commit
 `8f8d427`). The run records give the commit of each figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench runs (RTL) | all pass | 12 of 12 runs pass | sign-off run r16, CI |
+| Bench runs (RTL) | all pass | 12 of 12 runs pass | sign-off run r17, CI |
 | Verdict latency | at most 800 cycles | 751 cycles | bench run `workload` |
 | Cascade in to out | at most 3 cycles | 2 cycles | bench run `workload` |
 | Sample rate at line rate | at least 80 Msps | 80.02 Msps | bench run `workload` |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 control (survivors argued equivalent in `tb/README.rst`) | sign-off run r16 |
-| Coverage of the RTL | 90% of lines and branches | 99.86% lines, 99.68% branches (2 lines unreachable) | sign-off run r16 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 control (survivors argued equivalent in `tb/README.rst`) | sign-off run r17 |
+| Coverage of the RTL | 90% of lines and branches | 99.86% lines, 99.68% branches (2 lines unreachable) | sign-off run r17 |
 | Path-metric bound | at most 63 | 60 | `make bound` |
-| Outputs known after reset (Icarus, four-state) | none unknown | none unknown | project check r16 |
-| Scan shift through every chain | all eight chains | 8 of 8 on the final netlist | project check r16 |
-| SLVT share | at most 25% of cells | 3.36% | project check r16 |
-| East pins at their west partners | all 137 pairs | 137 of 137 | project check r16 |
-| Synthesized cells | 111,295 planned, at most 150,000 | 113,059; 104,910 without buffers and ties, as the size check counts | sign-off run r16 |
-| Die area | at most 43,536 um2 | 43,535.6 um2 | sign-off run r16 |
-| Registers against the RTL | every register equal | rtl check passes on the final netlist: 15,276 of 15,312 next states proved equal, every clock, reset, output and macro input proved, no difference in 64 random runs of 20,000 cycles (286 registers differing in r06) | sign-off run r16 |
-| Clock insertion at SS | at most 350 ps | 326.9 ps at the flops, 331.6 ps at an SRAM clock pin | project check r16 |
-| Clock skew at SS | at most 80 ps among the flops | 70.5 ps (80.5 ps routed before the ECO's skew step) | project check r16 |
-| Port registers about the mean | within 47 ps | 26.8 ps (project check), 26.1 ps (sign-off `clocks`) | r16 |
+| Outputs known after reset (Icarus, four-state) | none unknown | none unknown | project check r17 |
+| Scan shift through every chain | all eight chains | 8 of 8 on the final netlist | project check r17 |
+| SLVT share | at most 25% of cells | 3.54% (3.36% before the cascade stage) | project check r17 |
+| East pins at their west partners | all 137 pairs | 137 of 137 | project check r17 |
+| Synthesized cells | 111,295 planned, at most 150,000 | 113,059; 104,910 without buffers and ties, as the size check counts | sign-off run r17 |
+| Die area | at most 43,536 um2 | 43,535.6 um2 | sign-off run r17 |
+| Registers against the RTL | every register equal | rtl check passes on the final netlist: 15,276 of 15,312 next states proved equal, every clock, reset, output and macro input proved, no difference in 64 random runs of 20,000 cycles (286 registers differing in r06) | sign-off run r17 |
+| Clock insertion at SS | at most 350 ps | 326.9 ps at the flops, 331.6 ps at an SRAM clock pin | project check r17 |
+| Clock skew at SS | at most 80 ps among the flops | 70.5 ps (80.5 ps routed before the ECO's skew step) | project check r17 |
+| Port registers about the mean | within 47 ps | 26.8 ps (project check), 26.1 ps (sign-off `clocks`) | r17 |
 | Global route overflow | none | 0 | r08, r12 to r16 |
-| Setup at SS | met | +6.2 ps (-5.1 ps routed before the ECO) | sign-off run r16 |
-| Hold at TT and FF | met (8 ps uncertainty) | TT +14.0 ps, FF +5.4 ps, in `func` and `shift` (FF -5.7 ps before the ECO) | sign-off run r16 |
-| Slew and capacitance | within the limits | no pin over; worst slew 0.309 ns against 0.32 ns | sign-off run r16 |
-| Routing rules, shorts, opens | none | none | sign-off run r16 |
-| DRC (kit deck) | no class beyond a stock block's | pass: 258 rules on 92 of 456 windows; 102,295 markers in 20 rules that stock blocks break too are not judged | sign-off run r16 |
-| Static IR drop in the block | 0.5% | 0.36% VDD, 0.39% VSS, at the color table SRAM | sign-off run r16 |
-| LVS, equivalence, crossings, gate simulation, electrical, faults | pass | all pass; faults 8 of 8 | sign-off run r16 |
-| Workload power | reported | 82.1 mW at TT | sign-off run r16 |
-| Liberty against flat timing | 10 ps, early and late | within 0.77 ps at SS, TT and FF on 846 figures each | project check r16 |
-| SDC of the views against the flow's | same slack | within 0.001 ps on every endpoint | project check r16 |
-| Cascade sides against 200 ps at SS | 200 ps each | **west 239.5 ps (open)**, east 187.3 ps; r10: 164.5 and 161.9 ps | project check r16 |
-| Two-instance timing | met, model within 10 ps of flat | every slack met (least 75.9 ps), model within 2.4 ps at SS, 1.7 at TT, 1.4 at FF; **input side 228.1 ps abutted and 244.5 ps at 1.2 mm against 200 (open)** | project check r16 |
-| Detailed routing | no violation | none after iteration 4 (45 min, peak 41.4 GB at 12 threads); the ECO's route of 2 nets none after one pass | r16 |
+| Setup at SS | met | +6.2 ps (-5.1 ps routed before the ECO) | sign-off run r17 |
+| Hold at TT and FF | met (8 ps uncertainty) | TT +14.0 ps, FF +5.4 ps, in `func` and `shift` (FF -5.7 ps before the ECO) | sign-off run r17 |
+| Slew and capacitance | within the limits | no pin over; worst slew 0.309 ns against 0.32 ns | sign-off run r17 |
+| Routing rules, shorts, opens | none | none | sign-off run r17 |
+| DRC (kit deck) | no class beyond a stock block's | pass: 258 rules on 92 of 456 windows; 102,295 markers in 20 rules that stock blocks break too are not judged | sign-off run r17 |
+| Static IR drop in the block | 0.5% | 0.36% VDD, 0.39% VSS, at the color table SRAM | sign-off run r17 |
+| LVS, equivalence, crossings, gate simulation, electrical, faults | pass | all pass; faults 8 of 8 | sign-off run r17 |
+| Workload power | reported | 82.15 mW at TT | sign-off run r17 |
+| Liberty against flat timing | 10 ps, early and late | within 0.77 ps at SS, TT and FF on 846 figures each | project check r17 |
+| SDC of the views against the flow's | same slack | within 0.001 ps on every endpoint | project check r17 |
+| Cascade sides against 200 ps at SS | 200 ps each | west 184.1 ps, east 187.3 ps (r16: west 239.5 ps before the cascade stage) | project check r17 |
+| Two-instance timing | met, model within 10 ps of flat | every slack met (least 66.8 ps, hold at FF abutted), model within 2.3 ps at SS, 1.7 at TT, 1.3 at FF; input side 175.6 ps abutted and 188.2 ps at 1.2 mm, output side 158.7 and 162.2 ps, against 200 (r16: input side 228.1 and 244.5 ps) | project check r17 |
+| Detailed routing | no violation | none after iteration 4 (45 min, peak 41.4 GB at 12 threads); the ECO's route of 2 nets none after one pass; the cascade stage routes nothing | r16, r17 |
 
 Coverage gaps that remain are listed with their reasons in `tb/README.rst`,
 with the mutants that no test at the ports can tell apart.
@@ -149,9 +157,10 @@ It runs the path-metric bound, the four-state reset check and `signoff run
 signoff/opd.toml --only lock,design,bench,mutants,coverage` (8 cores) side by
 side with the flow through global placement and its checks (6 threads), and
 then `signoff run --early` on the placed database and the floorplan rule
-script side by side. It took 10 minutes (615 s, 4 passed) on a clean
-clone of commit `55441ac` with an empty HOME, against an aim of 20, most of
+script side by side. It took 9 minutes (541 s, 4 passed) on a clean
+clone of commit `3ebf4ac` with an empty HOME, against an aim of 20, most of
 it the synthesis and the mutants.
+
 Other targets:
 
 | Target | Result |
@@ -160,7 +169,7 @@ Other targets:
 | `make synth` | `build/opd/1_synth.v` and the cell count by module |
 | `make floorplan` | the frozen outline, macros, pins, scan flops, taps and power grid |
 | `make place` | global placement, scan stitching, repair and legal placement |
-| `make cts`, `grt`, `route`, `eco`, `final` | clock trunk and tree, global routing, detailed routing, timing ECO, fill and GDS |
+| `make cts`, `grt`, `route`, `eco`, `cascade`, `final` | clock trunk and tree, global routing, detailed routing, timing ECO, Vt swaps on the cascade inputs, fill and GDS |
 | `make views` | `build/opd/views/`: LEF abstract, netlist, pin order, SPEF, late and early Liberty and the mean clock arrival at SS, TT and FF, SDC of each mode and corner |
 | `make signoff` | all of the above, `signoff run signoff/opd.toml` in full, then every project check |
 | `make project-checks` | SLVT share, pin matching, floorplan rules, clock insertion and skew, four-state reset, scan shift, Liberty against flat, SDC of the views, pin consistency of the views, cascade sides, two-instance timing |
