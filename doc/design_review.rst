@@ -103,8 +103,8 @@ Table 1 lists every finding with the test or run that covers it.
    * - S3
      - An ``s_axis_tready`` that depends on ``s_axis_tuser`` needs a 95 ps path from input to output.
      - medium
-     - ``s_axis_tready`` is the reset synchronizer's Bench run ``workload`` (80 Msps accepted) last flop; a per-subchannel overrun flag
-     - 
+     - ``s_axis_tready`` is the reset synchronizer's last flop; a per-subchannel overrun flag
+     - Bench run ``workload`` (80 Msps accepted)
    * - S4
      - The single-port estimate SRAM cannot read and write back one bin per cycle in the second L-LTF pass.
      - medium

@@ -58,6 +58,17 @@ cascade inputs had 27 to 35 ps of hold slack beyond their margin,
 depending on which pick counts (record `r17_cascade`, section 1).
 Reading the SDC after the parasitics changes every stage from the tree on.
 
+Open under the RTL freeze, with no sign-off limit broken: the design
+review's findings S8 (the LTF timing estimate lands 7 samples early to 11
+late at 20 dB), S9 (a -0.5 LSB truncation offset that lets quiet noise
+below about 250 RMS trigger false detections at the reset `MIN_POWER`) and
+S10 (below 6 dB the LTF search can lock onto the short training field),
+each with its planned fix in the Skagway-OPD plan review; and the verdict
+latency of 751 cycles, within the 800-cycle limit but above the 710 cycles
+budgeted in Table 6 of the Skagway-OPD design specification (section 12.4
+gives the cause: the FFT lane, the combiner and the decoder take longer
+than budgeted).
+
 A whole rebuild takes about 55 min to global routing, 45 min of detailed
 routing, 32 min of ECO, 12 min of the cascade stage and 23 min of views on
 this machine; the release run's sign-off took 60 min at `-j 8`, and the
@@ -139,8 +150,9 @@ are estimates with estimated parasitics; r13 (commit `8ed752a`) and r10
 Coverage gaps that remain are listed with their reasons in `tb/README.rst`,
 with the mutants that no test at the ports can tell apart.
 
-Every open item and its reason is in `signoff/pending` and in the run
-records under `runs/`. The checks that CI runs all pass.
+Every open item and its reason is in this section, in `signoff/pending`
+(empty at release 1.0) and in the run records under `runs/`. The checks
+that CI runs all pass.
 
 ## Building and testing
 
