@@ -34,6 +34,7 @@ cell area without macros.
    r15    074ddfb   route, ECO   -26.2     -0.068    -7.6     0         1 / n/a   15,506      ``r15_route``
    r16    (note 7)  GDS, signoff +6.2      0.0       +5.4     0         0 / pass  15,506      ``r16_route``
    r17    3ebf4ac   release      +6.2      0.0       +5.4     0         0 / pass  15,506      ``r17_cascade``
+   r18    3ebf4ac   route, ECO   n/a       n/a       n/a      0         n/a       15,506      ``r18_rebuild``
    ====== ========= ============ ========= ========= ======== ========= ========= =========== =====================
 
 Note 1: r01 placed an intermediate RTL between commits c9753da and 172404b
@@ -79,3 +80,8 @@ Note 8: r17 is r16's ECO database with the cascade trim stage of commit
 3ebf4ac (Vt swaps in place on the ``casc_in`` chains, no route changed),
 the final stage, the views and ``make signoff SIGNOFF_FLAGS=--release``
 from a clean checkout of that commit. It is release 1.0.
+
+Note 9: r18 is a rebuild of commit 3ebf4ac from an empty build folder on
+a new machine. Its figures to global routing equal r16's; its ECO stage
+was killed for memory in its detailed route, twice, and nothing after it
+was built.

@@ -58,6 +58,18 @@ cascade inputs had 27 to 35 ps of hold slack beyond their margin,
 depending on which pick counts (record `r17_cascade`, section 1).
 Reading the SDC after the parasitics changes every stage from the tree on.
 
+**Open: a rebuild from an empty build folder fails.** Run r18, `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of `3ebf4ac` with
+an empty build folder on a new machine (47 GiB), repeated every figure of
+r16 to global routing, routed with counts slightly apart from r16's, and
+then lost the ECO stage: its detailed route, which holds the timing data
+of three corners beside the router, grew past the machine's memory and
+was killed, at 12 threads and again at 6 (record `r18_rebuild`). r16's
+ECO route had peaked at 47.8 GB. Release 1.0's sign-off therefore rests
+on the r16 and r17 databases, built in stages whose inputs equal those of
+`3ebf4ac`; the fix, routing the ECO in an OpenROAD process of its own, is
+not yet written.
+
 Open under the RTL freeze, with no sign-off limit broken: the design
 review's findings S8 (the LTF timing estimate lands 7 samples early to 11
 late at 20 dB), S9 (a -0.5 LSB truncation offset that lets quiet noise
