@@ -1,0 +1,322 @@
+# ==============================================================================
+# eco_route.tcl    Timing ECO on the routed database: detailed route of the
+#                  changed nets and the routing check, without timing data
+# ==============================================================================
+
+source flow/eco_common.tcl
+read_db $::env(OBJECTS_DIR)/5_3_eco_repaired.odb
+eco_load_state $::env(OBJECTS_DIR)/5_3_eco_repair.state
+set_thread_count $::env(ROUTE_THREADS)
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Detailed routing of the changed nets
+# ------------------------------------------------------------------------------
+
+set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+proc destroy_wires {nets} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+# The router can stop with DRT-1231 (a pin without access point) on a net
+# that the ECO did not touch, whose old wires block the pin's new access.
+# Such nets lose their wires too, and the route is run again.
+#
+# The router's own count also misses violations between new and old wires:
+# on the test block it ended at 0 where check_drc over the whole block found
+# nine. Every round is therefore checked with check_drc, and the signal nets
+# that its new markers name are routed again in the next round. Markers that
+# the detailed route already left, at the same place, are not the ECO's: they
+# are counted apart and left to the sign-off routing check.
+
+#
+# The tree's nets carry non-default rules (double spacing). Read back from a
+# routed database, the router counts its own routes of those nets against
+# that spacing where they leave cell pins beside the rails: r16's third ECO
+# attempt had 490 such markers in every pass, all on or beside the 250 nets
+# with a rule, none on a net routed in the ECO, and check_drc found none at
+# the twelve of them where it was run; the pass that broke them up stopped
+# with DRT-1231. With the rules off, a route of the same database ended
+# after its first pass with no violation (7.5 min at 12 threads). A net that keeps its wires is routed by nobody, so
+# its rule is taken off for the route and put back afterwards; a net that is
+# routed again keeps its rule.
+set rule_nets {}
+foreach net [signal_nets $block] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend rule_nets [list $net [$net getNonDefaultRule]]
+    }
+}
+proc set_route_rules {rule_nets} {
+    set off 0
+    foreach pair $rule_nets {
+        lassign $pair net rule
+        if {[$net getWire] eq "NULL"} {
+            $net setNonDefaultRule $rule
+        } else {
+            $net setNonDefaultRule NULL
+            incr off
+        }
+    }
+    return $off
+}
+
+# Nets without a wire, to be routed in a round
+proc nets_without_wire {block} {
+    set nets {}
+    foreach net [signal_nets $block] {
+        if {[$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# The check covers the nets routed in a round: the box of each one's guides
+# and pins, widened by ECO_CHECK_MARGIN_UM and merged where they overlap.
+# A check over the whole die took more than 46 GB and was stopped.
+proc check_boxes {block nets} {
+    set margin [expr {round($::env(ECO_CHECK_MARGIN_UM) * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach net $nets {
+        set rects {}
+        foreach guide [$net getGuides] {
+            lappend rects [$guide getBox]
+        }
+        foreach iterm [$net getITerms] {
+            lappend rects [$iterm getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend rects [$bterm getBBox]
+        }
+        if {![llength $rects]} {
+            continue
+        }
+        set x0 inf; set y0 inf; set x1 -inf; set y1 -inf
+        foreach rect $rects {
+            set x0 [expr {min($x0, [$rect xMin])}]
+            set y0 [expr {min($y0, [$rect yMin])}]
+            set x1 [expr {max($x1, [$rect xMax])}]
+            set y1 [expr {max($y1, [$rect yMax])}]
+        }
+        lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+                           [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+    set merged 1
+    while {$merged} {
+        set merged 0
+        set result {}
+        foreach box $boxes {
+            set joined 0
+            for {set i 0} {$i < [llength $result]} {incr i} {
+                lassign [lindex $result $i] ax0 ay0 ax1 ay1
+                lassign $box bx0 by0 bx1 by1
+                if {$bx0 <= $ax1 && $bx1 >= $ax0 && $by0 <= $ay1 && $by1 >= $ay0} {
+                    lset result $i [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] \
+                                        [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+                    set joined 1
+                    set merged 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend result $box
+            }
+        }
+        set boxes $result
+    }
+    return $boxes
+}
+
+set access_nets {}
+set marker_nets {}
+set check_report $::env(REPORTS_DIR)/5_3_eco_check_drc.rpt
+set check_boxes_all {}
+for {set round 1} {1} {incr round} {
+    set round_nets [nets_without_wire $block]
+    if {$round == 1 && ![llength $to_route]} {
+        puts "ECO round 1: no net to route"
+        set route_violations 0
+    } else {
+        puts "ECO round $round: [llength $round_nets] nets to route, rules taken off [set_route_rules $rule_nets] nets that keep their wires"
+        set failed [catch {
+            tee -variable route_log [list detailed_route \
+                -droute_end_iter $::env(DRT_END_ITERATION) \
+                -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+                -verbose 1]
+        } message]
+
+        if {$failed} {
+            set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+            if {$pins eq "" || $round >= $::env(ECO_ROUTE_ROUNDS)} {
+                error "ECO route round $round stopped: $message"
+            }
+            set nets {}
+            foreach {line pin} $pins {
+                set iterm [$block findITerm $pin]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                    error "ECO route round $round: DRT-1231 names $pin, which is no connected pin"
+                }
+                lappend nets [$iterm getNet]
+                lappend access_nets [[$iterm getNet] getName]
+                puts "ECO round $round: DRT-1231 on $pin, net [[$iterm getNet] getName] routed again"
+            }
+            destroy_wires $nets
+            continue
+        }
+        set route_violations [detailed_route_num_drvs]
+    }
+
+    set markers ""
+    set boxes [check_boxes $block $round_nets]
+    set index 0
+    foreach box $boxes {
+        lappend check_boxes_all $box
+        drt::check_drc -box $box -output_file $check_report.$index
+        set handle [open $check_report.$index]
+        append markers [read $handle]
+        close $handle
+        file delete $check_report.$index
+        incr index
+    }
+    set handle [open $check_report w]
+    puts -nonewline $handle $markers
+    close $handle
+    set check_violations [regexp -all -line {^\s*violation type:} $markers]
+    set new_markers [lmap marker [marker_list $markers] {
+        expr {$marker in $input_markers ? [continue] : $marker}
+    }]
+    puts [format "ECO round %d: router %d, check_drc %d violations in %d boxes, %d of them not in the routed input" \
+        $round $route_violations $check_violations [llength $boxes] [llength $new_markers]]
+    if {![llength $new_markers] || $round >= $::env(ECO_ROUTE_ROUNDS)} {
+        break
+    }
+
+    set nets {}
+    foreach {source name} [regexp -all -inline {net:(\S+)} [join [lmap marker $new_markers {lindex $marker 2}]]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+            lappend nets $net
+            lappend marker_nets $name
+        }
+    }
+    if {$nets eq ""} {
+        break
+    }
+    destroy_wires $nets
+}
+set route_rounds $round
+foreach pair $rule_nets {
+    lassign $pair net rule
+    $net setNonDefaultRule $rule
+}
+
+# ------------------------------------------------------------------------------
+# Routing check
+# ------------------------------------------------------------------------------
+
+# Besides check_drc above, every pin of every signal net must be reached by
+# a wire end or via of its own net, so that a wire left from before the
+# repair that misses a moved or reshaped pin is found.
+
+# Segments and via points of a net's wire, as flat lists by layer name
+proc wire_segments {wire} {
+    set segments [dict create]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set last ""
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                            $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layer [[$decoder getLayer] getName]
+            set last ""
+        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last eq ""} {
+                dict lappend segments $layer {*}$point {*}$point
+            } else {
+                dict lappend segments $layer {*}$last {*}$point
+            }
+            set last $point
+        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA || $opcode == $::odb::dbWireDecoder_VIA} {
+            if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+                set via [$decoder getTechVia]
+            } else {
+                set via [$decoder getVia]
+            }
+            foreach end [list [$via getBottomLayer] [$via getTopLayer]] {
+                dict lappend segments [$end getName] {*}$last {*}$last
+            }
+            set layer [[$decoder getLayer] getName]
+        }
+    }
+    return $segments
+}
+
+proc touches {segments layer x0 y0 x1 y1} {
+    if {![dict exists $segments $layer]} {
+        return 0
+    }
+    foreach {ax ay bx by} [dict get $segments $layer] {
+        if {min($ax, $bx) <= $x1 && max($ax, $bx) >= $x0
+            && min($ay, $by) <= $y1 && max($ay, $by) >= $y0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set unreached {}
+foreach net [signal_nets $block] {
+    if {[$net getTermCount] < 2} {
+        continue
+    }
+    set wire [$net getWire]
+    set segments [expr {$wire eq "NULL" ? [dict create] : [wire_segments $wire]}]
+    foreach iterm [$net getITerms] {
+        set reached 0
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer box
+            if {[touches $segments [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                set reached 1
+                break
+            }
+        }
+        if {!$reached} {
+            lappend unreached [$iterm getName]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set reached 0
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[touches $segments [[$box getTechLayer] getName] \
+                         [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                    set reached 1
+                }
+            }
+        }
+        if {!$reached} {
+            lappend unreached [$bterm getName]
+        }
+    }
+}
+
+set still_unrouted [unrouted_nets $block]
+
+# ------------------------------------------------------------------------------
+# Hand-over to the timing report
+# ------------------------------------------------------------------------------
+
+write_db $::env(OBJECTS_DIR)/5_3_eco_routed.odb
+eco_save_state $::env(OBJECTS_DIR)/5_3_eco_route.state {
+    access_nets marker_nets route_rounds route_violations check_violations new_markers unreached
+    still_unrouted
+}
