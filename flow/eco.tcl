@@ -16,6 +16,8 @@ file delete -force $::env(OBJECTS_DIR)/5_3_eco_repaired.odb $::env(OBJECTS_DIR)/
 # Routed parasitics at each corner
 define_process_corner -ext_model_index 0 X
 read_routed_parasitics $block $::env(OBJECTS_DIR)/5_3_eco_before.spef
+set input_open_nets [spef_open_nets $::env(OBJECTS_DIR)/5_3_eco_before.spef]
+puts "ECO: [llength $input_open_nets] nets of the routed input in more than one piece: [lrange $input_open_nets 0 19]"
 
 # ------------------------------------------------------------------------------
 # Timing before the repair
@@ -320,4 +322,5 @@ write_db $::env(OBJECTS_DIR)/5_3_eco_repaired.odb
 eco_save_state $::env(OBJECTS_DIR)/5_3_eco_repair.state {
     started timing skew_swaps hold_vt_swaps changed_cells removed_cells swapped_cells changed_nets
     wires_destroyed wires_restored unrouted_before to_route unselected input_markers input_marker_nets
+    input_open_nets
 }

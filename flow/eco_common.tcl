@@ -89,6 +89,77 @@ proc marker_list {text} {
     return $markers
 }
 
+# Nets whose pins the extracted resistor network does not join into one
+# piece, read from a SPEF: an open left by a route. The check on pins
+# reached by their own net's wires (eco_route.tcl) cannot see a net cut in
+# two between pins that each keep a wire. Returns the names of such nets.
+proc spef_open_nets {path} {
+    set handle [open $path]
+    set names [dict create]
+    set opens {}
+    set section ""
+    set net ""
+    while {[gets $handle line] >= 0} {
+        set fields [regexp -all -inline {\S+} $line]
+        set first [lindex $fields 0]
+        switch -exact -- $first {
+            *NAME_MAP { set section map; continue }
+            *PORTS - *POWER_NETS - *GROUND_NETS { set section ""; continue }
+            *D_NET {
+                set net [lindex $fields 1]
+                set pins {}
+                array unset parent
+                set section net
+                continue
+            }
+            *CONN { set section conn; continue }
+            *CAP { set section cap; continue }
+            *RES { set section res; continue }
+            *END {
+                set roots {}
+                foreach pin $pins {
+                    set node $pin
+                    while {[info exists parent($node)] && $parent($node) ne $node} {
+                        set node $parent($node)
+                    }
+                    if {$node ni $roots} {
+                        lappend roots $node
+                    }
+                }
+                if {[llength $roots] > 1} {
+                    lappend opens [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]
+                }
+                set net ""
+                set section ""
+                continue
+            }
+        }
+        if {$section eq "map" && [llength $fields] == 2} {
+            dict set names $first [lindex $fields 1]
+        } elseif {$section eq "conn" && $first in {*I *P}} {
+            lappend pins [lindex $fields 1]
+        } elseif {$section eq "res" && [llength $fields] >= 4} {
+            set ends {}
+            foreach node [lrange $fields 1 2] {
+                while {[info exists parent($node)] && $parent($node) ne $node} {
+                    set node $parent($node)
+                }
+                lappend ends $node
+            }
+            lassign $ends a b
+            set parent($a) $b
+            if {![info exists parent($b)]} {
+                set parent($b) $b
+            }
+        }
+    }
+    close $handle
+    if {$net ne ""} {
+        error "SPEF $path ends inside net $net"
+    }
+    return $opens
+}
+
 # Variables written by one ECO process and read by the next, as a Tcl file
 proc eco_save_state {path names} {
     set handle [open $path w]

@@ -16,6 +16,7 @@ define_process_corner -ext_model_index 0 X
 # ------------------------------------------------------------------------------
 
 read_routed_parasitics $block $::env(OBJECTS_DIR)/5_3_eco.spef
+set open_nets [spef_open_nets $::env(OBJECTS_DIR)/5_3_eco.spef]
 dict set timing shift_after [mode_timing $::env(SDC_SHIFT)]
 dict set timing func_after [mode_timing $::env(SDC_FUNC)]
 
@@ -35,12 +36,16 @@ puts $summary [format "%-28s %10d" input_markers [llength $input_markers]]
 puts $summary [format "%-28s %10d" input_marker_nets [llength $input_marker_nets]]
 puts $summary [format "%-28s %10d" access_nets [llength $access_nets]]
 puts $summary [format "%-28s %10d" marker_nets [llength $marker_nets]]
+puts $summary [format "%-28s %10d" reworked_rule_nets [llength $reworked_rule_nets]]
+puts $summary [format "%-28s %10d" reworked_rule_nets_left [llength $reworked_left]]
 puts $summary [format "%-28s %10d" route_rounds $route_rounds]
 puts $summary [format "%-28s %10d" router_violations $route_violations]
 puts $summary [format "%-28s %10d" check_violations $check_violations]
 puts $summary [format "%-28s %10d" new_check_violations [llength $new_markers]]
 puts $summary [format "%-28s %10d" unreached_pins [llength $unreached]]
 puts $summary [format "%-28s %10d" unrouted_nets [llength $still_unrouted]]
+puts $summary [format "%-28s %10d" open_nets_in_input [llength $input_open_nets]]
+puts $summary [format "%-28s %10d" open_nets [llength $open_nets]]
 puts $summary ""
 puts $summary [format "%-28s %10s %10s" timing_ps before after]
 set rows {func_setup_wns 0 func_setup_tns 1 func_setup_failing 2 func_hold_wns 3 func_hold_failing 4
@@ -58,13 +63,14 @@ close $handle
 
 # The routed result is kept for inspection, but the stage fails and writes no
 # 5_3_eco.odb while any check finds a fault.
-if {[llength $new_markers] || [llength $unreached] || [llength $still_unrouted]} {
+if {[llength $new_markers] || [llength $unreached] || [llength $still_unrouted] || [llength $open_nets]} {
     write_db $::env(OBJECTS_DIR)/5_3_eco_failed.odb
     puts "ECO: unreached pins: [lrange $unreached 0 19]"
     puts "ECO: unrouted nets: [lrange $still_unrouted 0 19]"
+    puts "ECO: nets in more than one piece: [lrange $open_nets 0 19]"
     error [format "ECO routing check failed: %d checker violations not in the routed input,\
-        %d unreached pins, %d unrouted nets" [llength $new_markers] \
-        [llength $unreached] [llength $still_unrouted]]
+        %d unreached pins, %d unrouted nets, %d nets in more than one piece" [llength $new_markers] \
+        [llength $unreached] [llength $still_unrouted] [llength $open_nets]]
 }
 
 write_db $::env(BUILD_DIR)/5_3_eco.odb

@@ -134,12 +134,53 @@ proc check_boxes {block nets} {
     return $boxes
 }
 
+# A net with a rule that keeps its wires is routed with its rule off, and
+# the router may still rework its wires when a violation lies on them. In
+# the first rebuild with this stage in its own process (r19) the router
+# reworked the tree net clock_tap_0_net beside the new route of scan_in[0]
+# and left it in two pieces: a 29 um M5 segment was gone, and the hold at
+# the color table's SRAM pins fell from +8.3 to -9.6 ps. The wires of every
+# such net are therefore kept as text ahead of each round and compared
+# afterwards; a net whose wires changed loses them and is routed again, with
+# its rule, in the next round.
+proc wire_text {wire} {
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    set text {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        set item $opcode
+        if {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            lappend item {*}[$decoder getPoint]
+        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+            lappend item [[$decoder getTechVia] getName]
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+            lappend item [[$decoder getVia] getName]
+        } elseif {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                                  $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            lappend item [[$decoder getLayer] getName]
+        }
+        lappend text $item
+    }
+    return $text
+}
+
 set access_nets {}
 set marker_nets {}
+set reworked_rule_nets {}
 set check_report $::env(REPORTS_DIR)/5_3_eco_check_drc.rpt
 set check_boxes_all {}
 for {set round 1} {1} {incr round} {
     set round_nets [nets_without_wire $block]
+    set kept_rule_wires [dict create]
+    foreach pair $rule_nets {
+        set net [lindex $pair 0]
+        if {[$net getWire] ne "NULL"} {
+            dict set kept_rule_wires $net [wire_text [$net getWire]]
+        }
+    }
     if {$round == 1 && ![llength $to_route]} {
         puts "ECO round 1: no net to route"
         set route_violations 0
@@ -173,6 +214,13 @@ for {set round 1} {1} {incr round} {
         set route_violations [detailed_route_num_drvs]
     }
 
+    set reworked {}
+    dict for {net text} $kept_rule_wires {
+        if {[wire_text [$net getWire]] ne $text} {
+            lappend reworked $net
+        }
+    }
+
     set markers ""
     set boxes [check_boxes $block $round_nets]
     set index 0
@@ -194,11 +242,16 @@ for {set round 1} {1} {incr round} {
     }]
     puts [format "ECO round %d: router %d, check_drc %d violations in %d boxes, %d of them not in the routed input" \
         $round $route_violations $check_violations [llength $boxes] [llength $new_markers]]
-    if {![llength $new_markers] || $round >= $::env(ECO_ROUTE_ROUNDS)} {
+    puts [format "ECO round %d: %d nets with a rule that kept their wires were reworked by the router: %s" \
+        $round [llength $reworked] [lmap net $reworked {$net getName}]]
+    if {(![llength $new_markers] && ![llength $reworked]) || $round >= $::env(ECO_ROUTE_ROUNDS)} {
         break
     }
 
-    set nets {}
+    set nets $reworked
+    foreach net $reworked {
+        lappend reworked_rule_nets [$net getName]
+    }
     foreach {source name} [regexp -all -inline {net:(\S+)} [join [lmap marker $new_markers {lindex $marker 2}]]] {
         set net [$block findNet $name]
         if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
@@ -212,6 +265,7 @@ for {set round 1} {1} {incr round} {
     destroy_wires $nets
 }
 set route_rounds $round
+set reworked_left [lmap net $reworked {$net getName}]
 foreach pair $rule_nets {
     lassign $pair net rule
     $net setNonDefaultRule $rule
@@ -317,6 +371,6 @@ set still_unrouted [unrouted_nets $block]
 
 write_db $::env(OBJECTS_DIR)/5_3_eco_routed.odb
 eco_save_state $::env(OBJECTS_DIR)/5_3_eco_route.state {
-    access_nets marker_nets route_rounds route_violations check_violations new_markers unreached
+    access_nets marker_nets reworked_rule_nets reworked_left route_rounds route_violations check_violations new_markers unreached
     still_unrouted
 }
