@@ -135,36 +135,68 @@ proc check_boxes {block nets} {
 }
 
 # A net with a rule that keeps its wires is routed with its rule off, and
-# the router may still rework its wires when a violation lies on them. In
-# the first rebuild with this stage in its own process (r19) the router
+# the router rewrites every such net without its rule's width records. In
+# the first rebuild with this stage in its own process (r19) it also
 # reworked the tree net clock_tap_0_net beside the new route of scan_in[0]
 # and left it in two pieces: a 29 um M5 segment was gone, and the hold at
-# the color table's SRAM pins fell from +8.3 to -9.6 ps. The wires of every
-# such net are therefore kept as text ahead of each round and compared
-# afterwards; a net whose wires changed loses them and is routed again, with
-# its rule, in the next round.
-proc wire_text {wire} {
+# the color table's SRAM pins fell from +8.3 to -9.6 ps. The shapes of
+# every such net are therefore kept ahead of each round and compared
+# afterwards; a net whose shapes changed loses its wires and is routed
+# again, with its rule, in the next round. Shapes are compared as merged
+# intervals on each layer and track, with the vias and their places, since
+# the router's rewrite changes the order and the width records of the paths
+# but not their shapes (r19: 1 of the 250 nets differs so, the others are
+# equal).
+proc wire_shape {wire} {
     if {$wire eq "NULL"} {
         return ""
     }
-    set text {}
+    set segments [dict create]
+    set vias {}
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
+    set layer ""
+    set last ""
     while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        set item $opcode
-        if {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-            lappend item {*}[$decoder getPoint]
-        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
-            lappend item [[$decoder getTechVia] getName]
-        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
-            lappend item [[$decoder getVia] getName]
-        } elseif {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
-                                  $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-            lappend item [[$decoder getLayer] getName]
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                            $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layer [[$decoder getLayer] getName]
+            set last ""
+        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne "" && $last ne $point} {
+                lassign $last x0 y0
+                lassign $point x1 y1
+                if {$y0 == $y1} {
+                    dict lappend segments "$layer H $y0" [list [expr {min($x0, $x1)}] [expr {max($x0, $x1)}]]
+                } else {
+                    dict lappend segments "$layer V $x0" [list [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]]
+                }
+            }
+            set last $point
+        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA || $opcode == $::odb::dbWireDecoder_VIA} {
+            if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+                lappend vias "[[$decoder getTechVia] getName] $last"
+            } else {
+                lappend vias "[[$decoder getVia] getName] $last"
+            }
+            set layer [[$decoder getLayer] getName]
         }
-        lappend text $item
     }
-    return $text
+    set shape {}
+    foreach track [lsort [dict keys $segments]] {
+        set merged {}
+        foreach interval [lsort -integer -index 0 [dict get $segments $track]] {
+            lassign $interval low high
+            if {[llength $merged] && $low <= [lindex $merged end 1]} {
+                lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+            } else {
+                lappend merged [list $low $high]
+            }
+        }
+        lappend shape [list $track $merged]
+    }
+    return [list $shape [lsort -unique $vias]]
 }
 
 set access_nets {}
@@ -178,7 +210,7 @@ for {set round 1} {1} {incr round} {
     foreach pair $rule_nets {
         set net [lindex $pair 0]
         if {[$net getWire] ne "NULL"} {
-            dict set kept_rule_wires $net [wire_text [$net getWire]]
+            dict set kept_rule_wires $net [wire_shape [$net getWire]]
         }
     }
     if {$round == 1 && ![llength $to_route]} {
@@ -216,7 +248,7 @@ for {set round 1} {1} {incr round} {
 
     set reworked {}
     dict for {net text} $kept_rule_wires {
-        if {[wire_text [$net getWire]] ne $text} {
+        if {[wire_shape [$net getWire]] ne $text} {
             lappend reworked $net
         }
     }
@@ -242,7 +274,7 @@ for {set round 1} {1} {incr round} {
     }]
     puts [format "ECO round %d: router %d, check_drc %d violations in %d boxes, %d of them not in the routed input" \
         $round $route_violations $check_violations [llength $boxes] [llength $new_markers]]
-    puts [format "ECO round %d: %d nets with a rule that kept their wires were reworked by the router: %s" \
+    puts [format "ECO round %d: %d nets with a rule that kept their wires were reshaped by the router: %s" \
         $round [llength $reworked] [lmap net $reworked {$net getName}]]
     if {(![llength $new_markers] && ![llength $reworked]) || $round >= $::env(ECO_ROUTE_ROUNDS)} {
         break

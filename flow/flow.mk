@@ -150,14 +150,20 @@ SECTIONS_5_2_route = "Detailed routing"
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(STAMPS_DIR)/5_2_route.sha
 	$(call stage,5_2_route,$(OPENROAD_RUN) flow/detail_route.tcl)
 
-# Setup and hold repair on the extracted routes, with the changed nets routed again
-# in three processes: the repair, the route without timing data, the timing
-INPUTS_5_3_eco   = flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_common.tcl \
-    flow/clock_skew_eco.tcl flow/hold_vt_eco.tcl flow/corners.tcl flow/report_timing.tcl
-SECTIONS_5_3_eco = "Timing ECO" "Global routing" "Detailed routing"
-ECO_RUN = $(OPENROAD_RUN) flow/eco.tcl && $(OPENROAD_RUN) flow/eco_route.tcl && $(OPENROAD_RUN) flow/eco_report.tcl
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(STAMPS_DIR)/5_3_eco.sha
-	$(call stage,5_3_eco,$(ECO_RUN))
+# Setup and hold repair on the extracted routes, with the changed nets routed
+# again: the repair, with timing data, writes its database and state; the
+# route of the changed nets and its checks run in a process without timing
+# data, and the timing after it in a third.
+INPUTS_5_3_eco_repair   = flow/eco.tcl flow/eco_common.tcl flow/clock_skew_eco.tcl flow/hold_vt_eco.tcl \
+    flow/corners.tcl flow/report_timing.tcl
+SECTIONS_5_3_eco_repair = "Timing ECO" "Global routing" "Detailed routing"
+$(OBJECTS_DIR)/5_3_eco_repaired.odb: $(BUILD_DIR)/5_2_route.odb $(STAMPS_DIR)/5_3_eco_repair.sha
+	$(call stage,5_3_eco_repair,$(OPENROAD_RUN) flow/eco.tcl)
+
+INPUTS_5_3_eco   = flow/eco_route.tcl flow/eco_report.tcl flow/eco_common.tcl flow/corners.tcl flow/report_timing.tcl
+SECTIONS_5_3_eco = "Timing ECO" "Detailed routing"
+$(BUILD_DIR)/5_3_eco.odb: $(OBJECTS_DIR)/5_3_eco_repaired.odb $(STAMPS_DIR)/5_3_eco.sha
+	$(call stage,5_3_eco,$(OPENROAD_RUN) flow/eco_route.tcl && $(OPENROAD_RUN) flow/eco_report.tcl)
 
 # ------------------------------------------------------------------------------
 # Fill and GDS
