@@ -143,16 +143,13 @@ proc check_boxes {block nets} {
 # every such net are therefore kept ahead of each round and compared
 # afterwards; a net whose shapes changed loses its wires and is routed
 # again, with its rule, in the next round. Shapes are compared as merged
-# intervals on each layer and track, with the vias and their places, since
+# intervals on each layer and track, with the via places, since
 # the router's rewrite changes the order and the width records of the paths
 # but not their shapes (r19: 1 of the 250 nets differs so, the others are
 # equal).
-proc wire_shape {wire} {
-    if {$wire eq "NULL"} {
-        return ""
-    }
+# Segments and via points of a net's wire, as flat lists by layer name
+proc wire_segments {wire} {
     set segments [dict create]
-    set vias {}
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set layer ""
@@ -164,39 +161,61 @@ proc wire_shape {wire} {
             set last ""
         } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
             set point [lrange [$decoder getPoint] 0 1]
-            if {$last ne "" && $last ne $point} {
-                lassign $last x0 y0
-                lassign $point x1 y1
-                if {$y0 == $y1} {
-                    dict lappend segments "$layer H $y0" [list [expr {min($x0, $x1)}] [expr {max($x0, $x1)}]]
-                } else {
-                    dict lappend segments "$layer V $x0" [list [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]]
-                }
+            if {$last eq ""} {
+                dict lappend segments $layer {*}$point {*}$point
+            } else {
+                dict lappend segments $layer {*}$last {*}$point
             }
             set last $point
         } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA || $opcode == $::odb::dbWireDecoder_VIA} {
             if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
-                lappend vias "[[$decoder getTechVia] getName] $last"
+                set via [$decoder getTechVia]
             } else {
-                lappend vias "[[$decoder getVia] getName] $last"
+                set via [$decoder getVia]
+            }
+            foreach end [list [$via getBottomLayer] [$via getTopLayer]] {
+                dict lappend segments [$end getName] {*}$last {*}$last
             }
             set layer [[$decoder getLayer] getName]
         }
     }
+    return $segments
+}
+
+proc wire_shape {wire} {
+    if {$wire eq "NULL"} {
+        return ""
+    }
     set shape {}
-    foreach track [lsort [dict keys $segments]] {
-        set merged {}
-        foreach interval [lsort -integer -index 0 [dict get $segments $track]] {
-            lassign $interval low high
-            if {[llength $merged] && $low <= [lindex $merged end 1]} {
-                lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    dict for {layer points} [wire_segments $wire] {
+        set tracks [dict create]
+        foreach {ax ay bx by} $points {
+            if {$ay == $by && $ax != $bx} {
+                dict lappend tracks "$layer H $ay" [list [expr {min($ax, $bx)}] [expr {max($ax, $bx)}]]
+            } elseif {$ax == $bx && $ay != $by} {
+                dict lappend tracks "$layer V $ax" [list [expr {min($ay, $by)}] [expr {max($ay, $by)}]]
             } else {
-                lappend merged [list $low $high]
+                dict lappend tracks "$layer P" [list $ax $ay]
             }
         }
-        lappend shape [list $track $merged]
+        foreach track [lsort [dict keys $tracks]] {
+            if {[string match "* P" $track]} {
+                lappend shape [list $track [lsort -unique [dict get $tracks $track]]]
+                continue
+            }
+            set merged {}
+            foreach interval [lsort -integer -index 0 [dict get $tracks $track]] {
+                lassign $interval low high
+                if {[llength $merged] && $low <= [lindex $merged end 1]} {
+                    lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+                } else {
+                    lappend merged [list $low $high]
+                }
+            }
+            lappend shape [list $track $merged]
+        }
     }
-    return [list $shape [lsort -unique $vias]]
+    return [lsort $shape]
 }
 
 set access_nets {}
@@ -310,41 +329,6 @@ foreach pair $rule_nets {
 # Besides check_drc above, every pin of every signal net must be reached by
 # a wire end or via of its own net, so that a wire left from before the
 # repair that misses a moved or reshaped pin is found.
-
-# Segments and via points of a net's wire, as flat lists by layer name
-proc wire_segments {wire} {
-    set segments [dict create]
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set layer ""
-    set last ""
-    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
-                            $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-            set layer [[$decoder getLayer] getName]
-            set last ""
-        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {$last eq ""} {
-                dict lappend segments $layer {*}$point {*}$point
-            } else {
-                dict lappend segments $layer {*}$last {*}$point
-            }
-            set last $point
-        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA || $opcode == $::odb::dbWireDecoder_VIA} {
-            if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
-                set via [$decoder getTechVia]
-            } else {
-                set via [$decoder getVia]
-            }
-            foreach end [list [$via getBottomLayer] [$via getTopLayer]] {
-                dict lappend segments [$end getName] {*}$last {*}$last
-            }
-            set layer [[$decoder getLayer] getName]
-        }
-    }
-    return $segments
-}
 
 proc touches {segments layer x0 y0 x1 y1} {
     if {![dict exists $segments $layer]} {
