@@ -223,8 +223,35 @@ set marker_nets {}
 set reworked_rule_nets {}
 set check_report $::env(REPORTS_DIR)/5_3_eco_check_drc.rpt
 set check_boxes_all {}
+# Markers that check_drc finds in the boxes of a round's nets, as its report text
+proc check_markers {boxes report} {
+    set markers ""
+    set index 0
+    foreach box $boxes {
+        drt::check_drc -box $box -output_file $report.$index
+        set handle [open $report.$index]
+        append markers [read $handle]
+        close $handle
+        file delete $report.$index
+        incr index
+    }
+    set handle [open $report w]
+    puts -nonewline $handle $markers
+    close $handle
+    return $markers
+}
+
+# The routed input's own markers come from the router's count, which misses
+# some that check_drc finds: in r19 the box of a tree net routed again in
+# the second round held 198 check_drc markers between nets that no round
+# had touched (134 of them Lef58EolKeepOut). Each round therefore runs
+# check_drc in its boxes before the route as well, and only markers that
+# were not there before count as the round's.
 for {set round 1} {1} {incr round} {
     set round_nets [nets_without_wire $block]
+    set rules_off [set_route_rules $rule_nets]
+    set boxes [check_boxes $block $round_nets]
+    set markers_before [marker_list [check_markers $boxes $::env(REPORTS_DIR)/5_3_eco_check_drc_before.rpt]]
     set kept_rule_wires [dict create]
     foreach pair $rule_nets {
         set net [lindex $pair 0]
@@ -236,7 +263,7 @@ for {set round 1} {1} {incr round} {
         puts "ECO round 1: no net to route"
         set route_violations 0
     } else {
-        puts "ECO round $round: [llength $round_nets] nets to route, rules taken off [set_route_rules $rule_nets] nets that keep their wires"
+        puts "ECO round $round: [llength $round_nets] nets to route, rules taken off $rules_off nets that keep their wires, [llength $markers_before] check_drc markers in their boxes before the route"
         set failed [catch {
             tee -variable route_log [list detailed_route \
                 -droute_end_iter $::env(DRT_END_ITERATION) \
@@ -272,26 +299,13 @@ for {set round 1} {1} {incr round} {
         }
     }
 
-    set markers ""
-    set boxes [check_boxes $block $round_nets]
-    set index 0
-    foreach box $boxes {
-        lappend check_boxes_all $box
-        drt::check_drc -box $box -output_file $check_report.$index
-        set handle [open $check_report.$index]
-        append markers [read $handle]
-        close $handle
-        file delete $check_report.$index
-        incr index
-    }
-    set handle [open $check_report w]
-    puts -nonewline $handle $markers
-    close $handle
+    set markers [check_markers $boxes $check_report]
+    lappend check_boxes_all {*}$boxes
     set check_violations [regexp -all -line {^\s*violation type:} $markers]
     set new_markers [lmap marker [marker_list $markers] {
-        expr {$marker in $input_markers ? [continue] : $marker}
+        expr {$marker in $input_markers || $marker in $markers_before ? [continue] : $marker}
     }]
-    puts [format "ECO round %d: router %d, check_drc %d violations in %d boxes, %d of them not in the routed input" \
+    puts [format "ECO round %d: router %d, check_drc %d violations in %d boxes, %d of them neither in the routed input nor there before the round" \
         $round $route_violations $check_violations [llength $boxes] [llength $new_markers]]
     puts [format "ECO round %d: %d nets with a rule that kept their wires were reshaped by the router: %s" \
         $round [llength $reworked] [lmap net $reworked {$net getName}]]
