@@ -35,6 +35,7 @@ cell area without macros.
    r16    (note 7)  GDS, signoff +6.2      0.0       +5.4     0         0 / pass  15,506      ``r16_route``
    r17    3ebf4ac   release      +6.2      0.0       +5.4     0         0 / pass  15,506      ``r17_cascade``
    r18    3ebf4ac   route, ECO   n/a       n/a       n/a      0         n/a       15,506      ``r18_rebuild``
+   r19    b4b594c   GDS, signoff +5.9      0.0       +4.2     0         7 / pass  15,506      ``r19_rebuild``
    ====== ========= ============ ========= ========= ======== ========= ========= =========== =====================
 
 Note 1: r01 placed an intermediate RTL between commits c9753da and 172404b
@@ -85,3 +86,12 @@ Note 9: r18 is a rebuild of commit 3ebf4ac from an empty build folder on
 a new machine. Its figures to global routing equal r16's; its ECO stage
 was killed for memory in its detailed route, twice, and nothing after it
 was built.
+
+Note 10: r19 is a rebuild from an empty build folder on a new machine,
+built in five steps of one checkout, each moved forward by ``git pull``
+(commits 0e1e6c1 to b4b594c); every stage's inputs equal those of commit
+b4b594c (record ``r19_rebuild``). The ECO stage runs in three processes
+and took four attempts: the first left a tree net in two pieces, the
+second and third were stopped by hand. Its sign-off run failed on
+routing alone (7 M5 spacing markers on the tree net the ECO routed again);
+its DRC column gives those markers and the kit deck's verdict.

@@ -31,7 +31,9 @@ thirteen project checks passed from the same checkout (record
 capacitance limits, no routing violation, short or open, LVS, DRC and
 equivalence pass, static drop 0.36% of VDD and 0.39% of VSS at the color
 table, 82.1 mW at TT. Nothing is open in
-`signoff/pending`. The later commits change only documents and records.
+`signoff/pending`. Later commits change the ECO stage (run r19, below)
+and documents and records; release 1.0's sign-off is that of commit
+`3ebf4ac`.
 
 Run r17 is run r16's layout with one more stage. r16 had signed off with
 one target open, the west cascade side at 239.5 ps against the 200 ps
@@ -58,17 +60,40 @@ cascade inputs had 27 to 35 ps of hold slack beyond their margin,
 depending on which pick counts (record `r17_cascade`, section 1).
 Reading the SDC after the parasitics changes every stage from the tree on.
 
-**Open: a rebuild from an empty build folder fails.** Run r18, `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of `3ebf4ac` with
-an empty build folder on a new machine (47 GiB), repeated every figure of
-r16 to global routing, routed with counts slightly apart from r16's, and
-then lost the ECO stage: its detailed route, which holds the timing data
-of three corners beside the router, grew past the machine's memory and
-was killed, at 12 threads and again at 6 (record `r18_rebuild`). r16's
-ECO route had peaked at 47.8 GB. Release 1.0's sign-off therefore rests
-on the r16 and r17 databases, built in stages whose inputs equal those of
-`3ebf4ac`; the fix, routing the ECO in an OpenROAD process of its own, is
-not yet written.
+**Open: a rebuild from an empty build folder does not yet sign off.**
+r18 rebuilt release 1.0 from an empty build folder and lost the ECO
+stage's detailed route to memory: the route ran in the process that held
+the repair's timing data (record `r18_rebuild`). The ECO stage now runs in
+three processes (repair; route and its checks without timing data;
+timing), and in run r19, a rebuild from an empty build folder on a new
+machine, its route took 40 GB (record `r19_rebuild`). r19's first attempt
+showed two more faults of the stage's route, each fixed: with the tree
+nets' rules off, the router left `clock_tap_0_net` in two pieces (hold at
+FF -9.6 ps), which the pin-reach check could not see, so a rule net whose
+shapes change is now routed again with its rule, and the stage fails on
+any net whose extracted network splits its pins; and check_drc markers
+that were in the detailed route's output before a round no longer count
+as the round's. The fourth attempt (commit `b4b594c`) met timing after the
+ECO (setup +5.9 ps, hold at FF +4.8 ps in func and +6.3 ps in shift), and
+all eleven project checks passed on its build, but `make signoff
+SIGNOFF_FLAGS=--release` gave **SIGNOFF FAIL** on one check, routing: 7 M5
+spacing markers between `clock_tap_0_net`, the tree net routed again with
+its rule's 0.12 um M5 width, and VSS or neighbouring nets (the sign-off
+check holds a rule net to the LEF's spacing for its width; the ECO's
+check_drc found none). The cause reaches back to release 1.0: the ECO's
+route writes every tree net that keeps its wires back without the rule's
+width records, so 249 of the 250 rule nets of r19's final layout are
+drawn at the layers' default widths (all 250 carry the records in the
+detailed route's output). r16 and r17 came from the same stage logic, so
+their final layouts most likely carry default widths too (not checked on
+them), and the sign-off routing check would then not have seen the rule's
+wide wires there; the one net that kept its width in r19 breaks it.
+Release 1.0 stays the signed-off release, and a rebuild from an empty
+build folder stays open until one signs off. The fix planned next: after
+each route round, put back the wire copied before it for every rule net
+whose shapes are unchanged, so that the final layout keeps the detailed
+route's widths, and let the sign-off routing check judge the whole tree
+at its rule's widths.
 
 Open under the RTL freeze, with no sign-off limit broken: the design
 review's findings S8 (the LTF timing estimate lands 7 samples early to 11
@@ -81,10 +106,11 @@ budgeted in Table 6 of the Skagway-OPD design specification (section 12.4
 gives the cause: the FFT lane, the combiner and the decoder take longer
 than budgeted).
 
-A whole rebuild takes about 55 min to global routing, 45 min of detailed
-routing, 32 min of ECO, 12 min of the cascade stage and 23 min of views on
-this machine; the release run's sign-off took 60 min at `-j 8`, and the
-project checks 27 min after it.
+A whole rebuild took, in r19, 35 min to global routing, 45 min of
+detailed routing, 16 min of ECO repair and 44 min of its route and timing
+(two rounds), 10 min of the cascade stage and 18 min of views; the
+sign-off run took about 60 min at `-j 8`, and the project checks 26 min
+beside it.
 
 Changes since r04, each judged at placement or global routing:
 
@@ -212,8 +238,10 @@ A run of a build folder other than `build/opd` takes `BUILD_DIR`,
 `REPORTS_DIR`, `LOGS_DIR` and `OBJECTS_DIR` on the make command line, and
 `signoff run signoff/opd.toml -D build=FOLDER` for the sign-off run. The
 detailed route of this block needs about 41 GB of memory at 12 threads,
-and the ECO stage about 48 GB with its route (8 GB of it in swap on a 47 GB
-machine), so neither should share the machine with another large job. Two
+and the ECO stage's route, which runs in a process of its own without
+timing data, about 40 GB (r19; in one process with the repair's 14 GB of
+timing data it was killed on a 47 GB machine in r18), so neither should
+share the machine with another large job. Two
 `make` runs must never share one build folder: a second run's views and
 the first run's project checks rebuilt the same Liberty files at once, and
 one of them failed.
