@@ -44,9 +44,21 @@ proc destroy_wires {nets} {
 # with a rule, none on a net routed in the ECO, and check_drc found none at
 # the twelve of them where it was run; the pass that broke them up stopped
 # with DRT-1231. With the rules off, a route of the same database ended
-# after its first pass with no violation (7.5 min at 12 threads). A net that keeps its wires is routed by nobody, so
-# its rule is taken off for the route and put back afterwards; a net that is
-# routed again keeps its rule.
+# after its first pass with no violation (7.5 min at 12 threads).
+#
+# The router writes a net that has no rule back without its rule's width
+# records: in r19 249 of the 250 rule nets came out of this stage without
+# them, the five trunk nets among them at the default width. The one trunk
+# net routed again with its rule (clock_tap_0_net) was drawn at the rule's
+# 0.12 um on M5 beside neighbours spaced for a default-width wire, 24 nm
+# from a signal wire and 66 nm from a VSS strap along 58 um: seven M5
+# spacing markers in the sign-off routing check, none in the router's count
+# or in check_drc here (the router's reader of existing wires, in its public
+# source, takes each layer's default width). Every net is therefore routed
+# in the ECO with the rules off, those routed again included, and the rules
+# are put back afterwards. The final layout's tree nets have the default
+# width; the trunk's wider wires of the detailed route do not survive this
+# stage, and the sign-off extraction times the layout as it is.
 set rule_nets {}
 foreach net [signal_nets $block] {
     if {[$net getNonDefaultRule] ne "NULL"} {
@@ -54,17 +66,10 @@ foreach net [signal_nets $block] {
     }
 }
 proc set_route_rules {rule_nets} {
-    set off 0
     foreach pair $rule_nets {
-        lassign $pair net rule
-        if {[$net getWire] eq "NULL"} {
-            $net setNonDefaultRule $rule
-        } else {
-            $net setNonDefaultRule NULL
-            incr off
-        }
+        [lindex $pair 0] setNonDefaultRule NULL
     }
-    return $off
+    return [llength $rule_nets]
 }
 
 # Nets without a wire, to be routed in a round
@@ -134,15 +139,14 @@ proc check_boxes {block nets} {
     return $boxes
 }
 
-# A net with a rule that keeps its wires is routed with its rule off, and
-# the router rewrites every such net without its rule's width records. In
+# The router rewrites every net that keeps its wires. In
 # the first rebuild with this stage in its own process (r19) it also
 # reworked the tree net clock_tap_0_net beside the new route of scan_in[0]
 # and left it in two pieces: a 29 um M5 segment was gone, and the hold at
 # the color table's SRAM pins fell from +8.3 to -9.6 ps. The shapes of
 # every such net are therefore kept ahead of each round and compared
 # afterwards; a net whose shapes changed loses its wires and is routed
-# again, with its rule, in the next round. Shapes are compared as merged
+# again, with the rules off, in the next round. Shapes are compared as merged
 # intervals on each layer and track, with the via places, since
 # the router's rewrite changes the order and the width records of the paths
 # but not their shapes (r19: 1 of the 250 nets differs so, the others are
@@ -263,7 +267,7 @@ for {set round 1} {1} {incr round} {
         puts "ECO round 1: no net to route"
         set route_violations 0
     } else {
-        puts "ECO round $round: [llength $round_nets] nets to route, rules taken off $rules_off nets that keep their wires, [llength $markers_before] check_drc markers in their boxes before the route"
+        puts "ECO round $round: [llength $round_nets] nets to route, rules taken off all $rules_off nets that carry one, [llength $markers_before] check_drc markers in their boxes before the route"
         set failed [catch {
             tee -variable route_log [list detailed_route \
                 -droute_end_iter $::env(DRT_END_ITERATION) \
