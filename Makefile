@@ -104,7 +104,9 @@ scan-check:
 # ------------------------------------------------------------------------------
 
 # The whole sign-off run, then the project's own checks, on the final layout.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv; the
+# sign-off command refuses it together with --release, so a record is written
+# in a run of its own.
 SIGNOFF_FLAGS ?=
 signoff: final views
 	signoff run $(CONFIG) -D build=$(BUILD_DIR) -j 8 $(SIGNOFF_FLAGS); status=$$?; \

@@ -174,7 +174,7 @@ Table 1 lists every finding with the test or run that covers it.
      - Padding every branch to a mean of 350 ps cannot give a largest insertion of 330 ps, since the latest flop of r05 sat 43 ps above the mean; SLVT clock cells save 40 to 50 ps over the trunk, and cloning helps only the gated branches.
      - high
      - Branches measured unpadded, then padded so that the latest register arrives by 330 ps at SS; a 4 by 8 tap grid or SLVT leaf buffers if the free branches arrive later
-     - Clock report at SS after the tree and after global routing (r07), and the clock check on the extracted routed layout (r13: largest insertion 337.5 ps, skew 80.6 ps among the flops against 80, open; r15, the ECO stage's extraction: largest 342.1 ps, skew 93.8 ps, the port registers 44 ps ahead of the mean by design and one gated FFT branch 46 ps after it; r16, after the common target was raised above the branches' natural arrivals: 65.5 ps on the estimate, 80.5 ps on the ECO stage's extraction with the latest flop at 328.8 ps, and 71.9 ps after the ECO skew step's two Vt swaps; on the final layout of r16, signed off: largest 331.6 ps at an SRAM pin, 326.9 ps at the flops, skew 70.5 ps, port registers 26.8 ps from the mean, closed)
+     - Clock report at SS after the tree and after global routing (r07), and the clock check on the extracted routed layout (r13: largest insertion 337.5 ps, skew 80.6 ps among the flops against 80, open; r15, the ECO stage's extraction: largest 342.1 ps, skew 93.8 ps, the port registers 44 ps ahead of the mean by design and one gated FFT branch 46 ps after it; r16, after the common target was raised above the branches' natural arrivals: 65.5 ps on the estimate, 80.5 ps on the ECO stage's extraction with the latest flop at 328.8 ps, and 71.9 ps after the ECO skew step's two Vt swaps; on the final layout of r16, signed off: largest 331.6 ps at an SRAM pin, 326.9 ps at the flops, skew 70.5 ps, port registers 26.8 ps from the mean, closed; r20's rebuild from an empty build folder, signed off with the tree at the layers' own widths after the ECO: 331.8 ps at an SRAM pin, 328.7 ps at the flops, skew 72.7 ps, port registers 28.8 ps)
    * - P2
      - Cloning each gate once per 4 by 4 region leaves clones of 700 to 1,150 flops, as large as the combiner halves that added 100 ps below their gate.
      - high

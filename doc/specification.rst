@@ -663,7 +663,13 @@ at the pin, a repeater up the centre column and an H-tree from the core
 centre that splits four ways to a 4 by 4 grid of region taps. Every trunk
 net after the root buffer has double spacing and a width from the kit's
 width tables, 0.12 um on M5 and 0.16 um on M6 and M7, and the layers' own
-width on M2 to M4. Each unit-level clock gate is
+width on M2 to M4. These widths hold through the detailed route only. The
+router rewrites every net that keeps its wires in the timing ECO without
+the rule's widths, and a wide net that it routes again there is spaced
+against neighbours drawn at the default width, so the ECO routes every net
+with the rules off: the signed-off layout's trunk has the layers' own widths
+and the LEF's spacing, and the sign-off extraction times it so. Each
+unit-level clock gate is
 cloned once for every cluster of about 300 of its registers, and each clone
 stands at its cluster's centre, shares the enable and ``scan_en`` of its
 original and is fed from its region tap. The free registers of a region hang

@@ -36,6 +36,7 @@ cell area without macros.
    r17    3ebf4ac   release      +6.2      0.0       +5.4     0         0 / pass  15,506      ``r17_cascade``
    r18    3ebf4ac   route, ECO   n/a       n/a       n/a      0         n/a       15,506      ``r18_rebuild``
    r19    b4b594c   GDS, signoff +5.9      0.0       +4.2     0         7 / pass  15,506      ``r19_rebuild``
+   r20    cb03df4   release      +6.1      0.0       +4.7     0         0 / pass  15,506      ``r20_rebuild``
    ====== ========= ============ ========= ========= ======== ========= ========= =========== =====================
 
 Note 1: r01 placed an intermediate RTL between commits c9753da and 172404b
@@ -95,3 +96,10 @@ and took four attempts: the first left a tree net in two pieces, the
 second and third were stopped by hand. Its sign-off run failed on
 routing alone (7 M5 spacing markers on the tree net the ECO routed again);
 its DRC column gives those markers and the kit deck's verdict.
+
+Note 11: r20 is a rebuild from an empty build folder of commit cb03df4 in a
+clean clone, in two ``make`` calls of the unchanged checkout; the sign-off
+run was started by hand with the recipe's command, since the recipe had
+been given ``--release --record`` together, which signoff refuses (record
+``r20_rebuild``). It gave SIGNOFF PASS, and all eleven project checks
+passed on the same build. It is release 1.1.

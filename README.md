@@ -10,90 +10,73 @@ record that passes west to east through every instance. The block is one hard
 macro in ASAP7 with seven SRAM macros, targeted at 1.0625 GHz (941 ps) at the
 SS corner.
 
-![Routed layout](runs/r16_route/routed.png)
+![Routed layout](runs/r20_rebuild/routed.png)
 
-*Final layout of runs r16 and r17 (release 1.0), the frozen RTL after the
-ECO stage (die 186.624 x 233.280 um), drawn from the GDS by `make
-routed-picture`: M3 to M7 in colour, SRAM macros in dark grey. r17's
-cascade stage swaps cells' Vt only and changes no shape on those layers.*
+*Final layout of run r20 (release 1.1), the frozen RTL after the ECO and
+cascade stages (die 186.624 x 233.280 um), drawn from its GDS by `make
+routed-picture`: M3 to M7 in colour, SRAM macros in dark grey.*
 
 ## Status
 
-**Release 1.0 is commit `3ebf4ac`**, signed off at level `opd` in run
-r17: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-commit `3ebf4ac` beside the locked limits gave **SIGNOFF PASS**, 30 checks
+**Release 1.1 is commit `cb03df4`**, signed off at level `opd` in run
+r20: a rebuild from an empty build folder in a clean clone of commit
+`cb03df4` (`make grt`, then `make signoff`), and the sign-off run with
+`--release` beside the locked limits, gave **SIGNOFF PASS**, 30 checks
 passed (the record among them, against `runs/signoff.csv`), 4 not
-applicable (frozen, antenna, rebuilt, levels), and every one of the
-thirteen project checks passed from the same checkout (record
-`runs/r17_cascade/record.rst`, excerpts `runs/r17_cascade/signoff.txt` and
-`runs/r17_cascade/project_checks.txt`). Setup at SS +6.2 ps, hold at FF
-+5.4 ps and at TT +14.0 ps in both modes, no pin over the slew or
-capacitance limits, no routing violation, short or open, LVS, DRC and
-equivalence pass, static drop 0.36% of VDD and 0.39% of VSS at the color
-table, 82.1 mW at TT. Nothing is open in
-`signoff/pending`. Later commits change the ECO stage (run r19, below)
-and documents and records; release 1.0's sign-off is that of commit
-`3ebf4ac`.
+applicable (frozen, antenna, rebuilt, levels), and all eleven project
+checks passed on the same build (record `runs/r20_rebuild/record.rst`,
+excerpts `signoff.txt` and `project_checks.txt` beside it). Setup at SS
++6.1 ps, hold at FF +4.7 ps and at TT +14.2 ps in both modes, no pin over
+the slew or capacitance limits, no routing violation, short or open, LVS,
+DRC and equivalence pass, static drop 0.36% of VDD and 0.39% of VSS at the
+color table, 82.15 mW at TT. Nothing is open in `signoff/pending`. The
+whole run took 4 h 2 min from the empty folder to the verdict. One step
+was done by hand: `make signoff` had been given `SIGNOFF_FLAGS="--release
+--record"`, which the sign-off command refuses (a record is written in a
+run of its own), so the sign-off run was started by hand with the
+recipe's command and `--release` alone, on the same build and checkout;
+the project checks are those that `make signoff` ran. Later commits
+change only records and documents. Release 1.0 (commit `3ebf4ac`, run
+r17) was signed off on a build whose stages came from several commits
+(runs r16 and r17); r20 is the first release built whole at one commit
+from an empty build folder.
 
-Run r17 is run r16's layout with one more stage. r16 had signed off with
-one target open, the west cascade side at 239.5 ps against the 200 ps
-design target: every `casc_in` bit passes its input buffer and three or
-four BUFx2 hold buffers from the tree stage's repair. The new stage
-`5_4_cascade` (`flow/cascade_trim.tcl`) swaps those cells, in place, one
-Vt step faster at a time while hold from the port keeps 12 ps at SS, TT
-and FF: 531 swaps on 124 of the 128 ports, no route changed. A Vt step
-gains about 3.8 ps at SS per ps of hold, against about 2.3 for removing a
-buffer. The hand-off model now reads the west side at **184.1 ps** and the
-east side at 187.3 ps against 200, and two chained instances read the
-input side at 175.6 ps abutted and 188.2 ps at 1.2 mm; every slack of the
-pair is met (least 66.8 ps, hold at FF between abutted instances) and the
-models agree with flat timing within 2.3 ps at SS, 1.7 at TT and 1.3 at
-FF. The picture above is drawn from r16's GDS; a Vt swap changes no
-shape on the layers it draws.
+What r20 closed: r18 lost the ECO stage's detailed route to memory, and
+the ECO now runs in three processes (repair, route without timing data,
+timing; route 40 GB in r19). r19's first attempts showed two faults of the
+ECO route, each fixed: the router left a tree net in two pieces (the stage
+now fails on any net whose extracted network splits its pins, and routes
+again any rule net whose shapes change), and check_drc markers already in
+the detailed route counted as the round's. r19's sign-off then failed on 7
+M5 spacing markers on `clock_tap_0_net`, the one tree net that the ECO had
+routed again with its rule: its 0.12 um M5 wire stood 24 nm from a signal
+wire and 66 nm from a VSS strap, spaced for a default-width wire, and
+neither the router's count nor check_drc saw them. The ECO now routes
+every net with the tree rules off (commit `cb03df4`), and r20's routing
+check passed.
 
-One weakness of the flow is known and not fixed in this release: each
-stage reads its SDC as it loads the database, before any parasitics, so
-the reference register of the port budgets is picked on delays without
-wires until the SDC is read again. The hold repairs of the tree and
-global-route stages count from that pick; on the tree database the
-cascade inputs had 27 to 35 ps of hold slack beyond their margin,
-depending on which pick counts (record `r17_cascade`, section 1).
-Reading the SDC after the parasitics changes every stage from the tree on.
+**Open: the trunk's rule widths do not reach the final layout.** The
+router writes every rule net that keeps its wires in the ECO route back
+without the rule's width records, so the final layout's tree, the trunk
+included, is drawn at the layers' own widths (0 of 250 rule nets carry
+width records after r20's ECO; all 250 do after the detailed route). The
+tree stage and the global route plan the trunk at 0.12 um on M5 and
+0.16 um on M6 and M7; the sign-off figures are those of the layout as
+drawn, and meet every limit. A probe of the sign-off routing check on
+r19's detailed route, with the trunk at its rule's widths, passed (record
+`r20_rebuild`, section 3), so an ECO route that sees and keeps those
+widths would let the layout match the plan; it is not built. Release
+1.0's layout came from the same ECO logic, so its tree most likely has the
+default widths too; that was not checked on it.
 
-**Open: a rebuild from an empty build folder does not yet sign off.**
-r18 rebuilt release 1.0 from an empty build folder and lost the ECO
-stage's detailed route to memory: the route ran in the process that held
-the repair's timing data (record `r18_rebuild`). The ECO stage now runs in
-three processes (repair; route and its checks without timing data;
-timing), and in run r19, a rebuild from an empty build folder on a new
-machine, its route took 40 GB (record `r19_rebuild`). r19's first attempt
-showed two more faults of the stage's route, each fixed: with the tree
-nets' rules off, the router left `clock_tap_0_net` in two pieces (hold at
-FF -9.6 ps), which the pin-reach check could not see, so a rule net whose
-shapes change is now routed again with its rule, and the stage fails on
-any net whose extracted network splits its pins; and check_drc markers
-that were in the detailed route's output before a round no longer count
-as the round's. The fourth attempt (commit `b4b594c`) met timing after the
-ECO (setup +5.9 ps, hold at FF +4.8 ps in func and +6.3 ps in shift), and
-all eleven project checks passed on its build, but `make signoff
-SIGNOFF_FLAGS=--release` gave **SIGNOFF FAIL** on one check, routing: 7 M5
-spacing markers between `clock_tap_0_net`, the tree net routed again with
-its rule's 0.12 um M5 width, and VSS or neighbouring nets (the sign-off
-check holds a rule net to the LEF's spacing for its width; the ECO's
-check_drc found none). The cause reaches back to release 1.0: the ECO's
-route writes every tree net that keeps its wires back without the rule's
-width records, so 249 of the 250 rule nets of r19's final layout are
-drawn at the layers' default widths (all 250 carry the records in the
-detailed route's output). r16 and r17 came from the same stage logic, so
-their final layouts most likely carry default widths too (not checked on
-them), and the sign-off routing check would then not have seen the rule's
-wide wires there; the one net that kept its width in r19 breaks it.
-Release 1.0 stays the signed-off release, and a rebuild from an empty
-build folder stays open until one signs off. The fix planned next: after
-each route round, put back the wire copied before it for every rule net
-whose shapes are unchanged, so that the final layout keeps the detailed
-route's widths, and let the sign-off routing check judge the whole tree
-at its rule's widths.
+One weakness of the flow is known and not fixed: each stage reads its SDC
+as it loads the database, before any parasitics, so the reference
+register of the port budgets is picked on delays without wires until the
+SDC is read again. The hold repairs of the tree and global-route stages
+count from that pick; on the tree database the cascade inputs had 27 to
+35 ps of hold slack beyond their margin, depending on which pick counts
+(record `r17_cascade`, section 1). Reading the SDC after the parasitics
+changes every stage from the tree on.
 
 Open under the RTL freeze, with no sign-off limit broken: the design
 review's findings S8 (the LTF timing estimate lands 7 samples early to 11
@@ -106,11 +89,10 @@ budgeted in Table 6 of the Skagway-OPD design specification (section 12.4
 gives the cause: the FFT lane, the combiner and the decoder take longer
 than budgeted).
 
-A whole rebuild took, in r19, 35 min to global routing, 45 min of
-detailed routing, 16 min of ECO repair and 44 min of its route and timing
+A whole rebuild took, in r20, 39 min to global routing, 46 min of
+detailed routing, 15 min of ECO repair and 41 min of its route and timing
 (two rounds), 10 min of the cascade stage and 18 min of views; the
-sign-off run took about 60 min at `-j 8`, and the project checks 26 min
-beside it.
+sign-off run took 65 min at `-j 8`, with the project checks beside it.
 
 Changes since r04, each judged at placement or global routing:
 
@@ -144,52 +126,53 @@ RTL has 113,059 cells (run r16). An RTL change needs a reason from a
 report, a review finding or a failing test.
 
 The targets are given in the following table with the measured results.
-Unless a row says otherwise, the figures are those of run r17 (release
-1.0): the sign-off run with `--release` from a clean checkout of commit
-`3ebf4ac` and the project checks of that build (`make signoff`). The figures after the tree
+Unless a row says otherwise, the figures are those of run r20 (release
+1.1): the sign-off run with `--release` on the rebuild of a clean clone of
+commit `cb03df4` from an empty build folder, and the project checks of
+that build (`make signoff`). The figures after the tree
 are estimates with estimated parasitics; r13 (commit `8ed752a`) and r10
 (commit `662c8c6`) are earlier layouts, and r04 an older netlist (commit
 `8f8d427`). The run records give the commit of each figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench runs (RTL) | all pass | 12 of 12 runs pass | sign-off run r17, CI |
+| Bench runs (RTL) | all pass | 12 of 12 runs pass | sign-off run r20, CI |
 | Verdict latency | at most 800 cycles | 751 cycles | bench run `workload` |
 | Cascade in to out | at most 3 cycles | 2 cycles | bench run `workload` |
 | Sample rate at line rate | at least 80 Msps | 80.02 Msps | bench run `workload` |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 control (survivors argued equivalent in `tb/README.rst`) | sign-off run r17 |
-| Coverage of the RTL | 90% of lines and branches | 99.86% lines, 99.68% branches (2 lines unreachable) | sign-off run r17 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 control (survivors argued equivalent in `tb/README.rst`) | sign-off run r20 |
+| Coverage of the RTL | 90% of lines and branches | 99.86% lines, 99.68% branches (2 lines unreachable) | sign-off run r20 |
 | Path-metric bound | at most 63 | 60 | `make bound` |
-| Outputs known after reset (Icarus, four-state) | none unknown | none unknown | project check r17 |
-| Scan shift through every chain | all eight chains | 8 of 8 on the final netlist | project check r17 |
-| SLVT share | at most 25% of cells | 3.54% (3.36% before the cascade stage) | project check r17 |
-| East pins at their west partners | all 137 pairs | 137 of 137 | project check r17 |
-| Synthesized cells | 111,295 planned, at most 150,000 | 113,059; 104,910 without buffers and ties, as the size check counts | sign-off run r17 |
-| Die area | at most 43,536 um2 | 43,535.6 um2 | sign-off run r17 |
-| Registers against the RTL | every register equal | rtl check passes on the final netlist: 15,276 of 15,312 next states proved equal, every clock, reset, output and macro input proved, no difference in 64 random runs of 20,000 cycles (286 registers differing in r06) | sign-off run r17 |
-| Clock insertion at SS | at most 350 ps | 326.9 ps at the flops, 331.6 ps at an SRAM clock pin | project check r17 |
-| Clock skew at SS | at most 80 ps among the flops | 70.5 ps (80.5 ps routed before the ECO's skew step) | project check r17 |
-| Port registers about the mean | within 47 ps | 26.8 ps (project check), 26.1 ps (sign-off `clocks`) | r17 |
+| Outputs known after reset (Icarus, four-state) | none unknown | none unknown | project check r20 |
+| Scan shift through every chain | all eight chains | 8 of 8 on the final netlist | project check r20 |
+| SLVT share | at most 25% of cells | 3.52% | project check r20 |
+| East pins at their west partners | all 137 pairs | 137 of 137 | project check r20 |
+| Synthesized cells | 111,295 planned, at most 150,000 | 113,059; 104,910 without buffers and ties, as the size check counts | sign-off run r20 |
+| Die area | at most 43,536 um2 | 43,535.6 um2 | sign-off run r20 |
+| Registers against the RTL | every register equal | rtl check passes on the final netlist: 15,276 of 15,312 next states proved equal, every clock, reset, output and macro input proved, no difference in 64 random runs of 20,000 cycles (286 registers differing in r06) | sign-off run r20 |
+| Clock insertion at SS | at most 350 ps | 328.7 ps at the flops, 331.8 ps at an SRAM clock pin | project check r20 |
+| Clock skew at SS | at most 80 ps among the flops | 72.7 ps (project check), 67.9 ps (sign-off figure) | r20 |
+| Port registers about the mean | within 47 ps | 28.8 ps (project check), 27.9 ps (sign-off `clocks`) | r20 |
 | Global route overflow | none | 0 | r08, r12 to r16 |
-| Setup at SS | met | +6.2 ps (-5.1 ps routed before the ECO) | sign-off run r17 |
-| Hold at TT and FF | met (8 ps uncertainty) | TT +14.0 ps, FF +5.4 ps, in `func` and `shift` (FF -5.7 ps before the ECO) | sign-off run r17 |
-| Slew and capacitance | within the limits | no pin over; worst slew 0.309 ns against 0.32 ns | sign-off run r17 |
-| Routing rules, shorts, opens | none | none | sign-off run r17 |
-| DRC (kit deck) | no class beyond a stock block's | pass: 258 rules on 92 of 456 windows; 102,295 markers in 20 rules that stock blocks break too are not judged | sign-off run r17 |
-| Static IR drop in the block | 0.5% | 0.36% VDD, 0.39% VSS, at the color table SRAM | sign-off run r17 |
-| LVS, equivalence, crossings, gate simulation, electrical, faults | pass | all pass; faults 8 of 8 | sign-off run r17 |
-| Workload power | reported | 82.15 mW at TT | sign-off run r17 |
-| Liberty against flat timing | 10 ps, early and late | within 0.77 ps at SS, TT and FF on 846 figures each | project check r17 |
-| SDC of the views against the flow's | same slack | within 0.001 ps on every endpoint | project check r17 |
-| Cascade sides against 200 ps at SS | 200 ps each | west 184.1 ps, east 187.3 ps (r16: west 239.5 ps before the cascade stage) | project check r17 |
-| Two-instance timing | met, model within 10 ps of flat | every slack met (least 66.8 ps, hold at FF abutted), model within 2.3 ps at SS, 1.7 at TT, 1.3 at FF; input side 175.6 ps abutted and 188.2 ps at 1.2 mm, output side 158.7 and 162.2 ps, against 200 (r16: input side 228.1 and 244.5 ps) | project check r17 |
-| Detailed routing | no violation | none after iteration 4 (45 min, peak 41.4 GB at 12 threads); the ECO's route of 2 nets none after one pass; the cascade stage routes nothing | r16, r17 |
+| Setup at SS | met | +6.1 ps (-7.8 ps in the ECO stage's timing before its repair) | sign-off run r20 |
+| Hold at TT and FF | met (8 ps uncertainty) | TT +14.2 ps, FF +4.7 ps, in `func` and `shift` (FF -6.4 ps in the ECO stage's timing before its repair) | sign-off run r20 |
+| Slew and capacitance | within the limits | no pin over; worst slew 0.310 ns against 0.32 ns | sign-off run r20 |
+| Routing rules, shorts, opens | none | none (r19: 7 M5 spacing markers, record `r20_rebuild`) | sign-off run r20 |
+| DRC (kit deck) | no class beyond a stock block's | pass: 258 rules on 92 of 456 windows; 102,467 markers in 20 rules that stock blocks break too are not judged | sign-off run r20 |
+| Static IR drop in the block | 0.5% | 0.36% VDD, 0.39% VSS, at the color table SRAM | sign-off run r20 |
+| LVS, equivalence, crossings, gate simulation, electrical, faults | pass | all pass; faults 8 of 8 | sign-off run r20 |
+| Workload power | reported | 82.15 mW at TT | sign-off run r20 |
+| Liberty against flat timing | 10 ps, early and late | within 0.76 ps at SS, TT and FF | project check r20 |
+| SDC of the views against the flow's | same slack | within 0.002 ps on every endpoint | project check r20 |
+| Cascade sides against 200 ps at SS | 200 ps each | west 185.5 ps, east 187.5 ps (r16: west 239.5 ps before the cascade stage) | project check r20 |
+| Two-instance timing | met, model within 10 ps of flat | every slack met (least 65.7 ps, hold at FF abutted), model within 2.3 ps at SS, 1.8 at TT, 1.5 at FF; input side 175.7 ps abutted and 190.3 ps at 1.2 mm, output side 158.4 and 162.4 ps, against 200 (r16: input side 228.1 and 244.5 ps) | project check r20 |
+| Detailed routing | no violation | none after iteration 4 (46 min, peak 41.3 GB at 12 threads); the ECO's route of 2 nets and of 1 tree net routed again, none at the end of each round; the cascade stage routes nothing | r20 |
 
 Coverage gaps that remain are listed with their reasons in `tb/README.rst`,
 with the mutants that no test at the ports can tell apart.
 
 Every open item and its reason is in this section, in `signoff/pending`
-(empty at release 1.0) and in the run records under `runs/`. The checks
+(empty at release 1.1) and in the run records under `runs/`. The checks
 that CI runs all pass.
 
 ## Building and testing
