@@ -36,7 +36,7 @@ was done by hand: `make signoff` had been given `SIGNOFF_FLAGS="--release
 run of its own), so the sign-off run was started by hand with the
 recipe's command and `--release` alone, on the same build and checkout;
 the project checks are those that `make signoff` ran. Later commits
-change only records and documents. Release 1.0 (commit `3ebf4ac`, run
+change only records, documents and a comment in the Makefile. Release 1.0 (commit `3ebf4ac`, run
 r17) was signed off on a build whose stages came from several commits
 (runs r16 and r17); r20 is the first release built whole at one commit
 from an empty build folder.
