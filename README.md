@@ -190,8 +190,8 @@ It runs the path-metric bound, the four-state reset check and `signoff run
 signoff/opd.toml --only lock,design,bench,mutants,coverage` (8 cores) side by
 side with the flow through global placement and its checks (6 threads), and
 then `signoff run --early` on the placed database and the floorplan rule
-script side by side. It took 10.5 minutes (4 passed) on a clean clone of
-commit `c752d32` with an empty HOME, against an aim of 20, most of it the
+script side by side. It took 10.2 minutes (4 passed) on a clean clone of
+commit `335b77e` with an empty HOME, against an aim of 20, most of it the
 synthesis and the mutants.
 
 Other targets:
