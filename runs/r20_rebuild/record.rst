@@ -123,6 +123,14 @@ Two instances, least slack     65.7 ps      65.4 ps      >= 0
 The routed picture (``routed.png``, ``make routed-picture``) is drawn from
 this run's GDS.
 
+To leave no step by hand, ``make signoff SIGNOFF_FLAGS=--release`` was then
+run once more in the same clean checkout on the finished build: make
+rebuilt no stage, and its sign-off run gave **SIGNOFF PASS** again, 30
+passed, 4 not applicable, with every one of its 103 figures equal to the
+first run's except the RTL simulation time (``signoff_make.txt``). The
+eleven project checks that its recipe runs next all passed, and make
+ended with status 0.
+
 Times: synthesis to global routing 39 min, detailed routing 46 min, ECO
 repair 15 min, ECO route and report 41 min, cascade 10 min, views 18 min,
 sign-off run 65 min (``-j 8``) with the project checks beside it; 4 h 2 min

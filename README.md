@@ -35,7 +35,11 @@ was done by hand: `make signoff` had been given `SIGNOFF_FLAGS="--release
 --record"`, which the sign-off command refuses (a record is written in a
 run of its own), so the sign-off run was started by hand with the
 recipe's command and `--release` alone, on the same build and checkout;
-the project checks are those that `make signoff` ran. Later commits
+the project checks are those that `make signoff` ran. `make signoff
+SIGNOFF_FLAGS=--release`, run once more in the same checkout on the
+finished build, rebuilt nothing and gave SIGNOFF PASS again with the same
+figures, all eleven project checks passing and make ending with status 0
+(`runs/r20_rebuild/signoff_make.txt`). Later commits
 change only records, documents and a comment in the Makefile. Release 1.0 (commit `3ebf4ac`, run
 r17) was signed off on a build whose stages came from several commits
 (runs r16 and r17); r20 is the first release built whole at one commit
