@@ -57,6 +57,7 @@ FORMAT_NAMES    = ["legacy", "HE SU", "HE MU", "EHT"]
 
 # Detector states
 IDLE, STF, WAIT, LTF, JOBS = range(5)
+FLAT_RUN        = 16
 
 # Job kinds, in posting order
 JOB_LTF, JOB_LSIG, JOB_RLSIG, JOB_SIGA1, JOB_SIGA2 = range(5)
@@ -439,6 +440,9 @@ class Subchannel:
         self.c16_lat = (0, 0)
         self.p16_lat = 0
         self.c64_lat = (0, 0)
+        self.c64_prev = (0, 0)
+        self.change_prev = 0
+        self.flat = 0
         self.peak = 0
         self.stf_end = 0
         self.rssi = 0
@@ -589,6 +593,10 @@ class Receiver:
         a16 = abs(sub.c16[0]) + abs(sub.c16[1])
         a64 = abs(sub.c64[0]) + abs(sub.c64[1])
         p16 = sub.p16
+        change = abs(sub.c64[0] - sub.c64_prev[0]) + abs(sub.c64[1] - sub.c64_prev[1])
+        change_prev = sub.change_prev
+        sub.c64_prev = tuple(sub.c64)
+        sub.change_prev = change
 
         if sub.state == IDLE:
             if 2 * a16 > p16 and p16 >= self.min_power:
@@ -614,20 +622,30 @@ class Receiver:
 
         elif sub.state == WAIT:
             if n == sub.stf_end + 96:
-                sub.state, sub.run = LTF, 0
+                sub.state, sub.run, sub.flat = LTF, 0, 0
                 sub.peak = a64
                 sub.c64_lat = tuple(sub.c64)
 
         elif sub.state == LTF:
-            if a64 > sub.peak:
-                sub.peak = a64
-                sub.c64_lat = tuple(sub.c64)
+            armed = sub.flat == FLAT_RUN
+            edge = change + change_prev > sub.peak >> 6
+            if change <= sub.peak >> 7:
+                sub.flat = min(sub.flat + 1, FLAT_RUN)
+            elif not armed:
+                sub.flat = 0
             sub.run += 1
-            if 2 * a64 < sub.peak:
+            if armed and edge:
                 sub.state, sub.run = JOBS, 0
-                self.timing_found(sub, n)
-            elif sub.run == 200:
-                sub.state, sub.run = IDLE, 0
+                self.timing_found(sub, n, n - 1)
+            else:
+                if a64 > sub.peak:
+                    sub.peak = a64
+                    sub.c64_lat = tuple(sub.c64)
+                if 2 * a64 < sub.peak:
+                    sub.state, sub.run = JOBS, 0
+                    self.timing_found(sub, n, n - 32)
+                elif sub.run == 200:
+                    sub.state, sub.run = IDLE, 0
 
         elif sub.state == JOBS:
             if n == sub.packet.n_ref + 320 + self.hold_off:
@@ -640,14 +658,14 @@ class Receiver:
                 self.run_job(sub, packet, packet.next_job, n)
                 packet.next_job += 1
 
-    def timing_found(self, sub, n):
-        n_ref = n - 32
+    def timing_found(self, sub, n, n_ref):
         angle16 = cordic_angle(*sub.c16_lat)
         angle64 = cordic_angle(*sub.c64_lat)
         step = carrier_step(angle16, angle64)
         packet = Packet(sub.index, n_ref, step, sub.rssi, sub.detect_index)
         packet.angles = (angle16, angle64)
         packet.detect_cycle = sub.cycles[sub.detect_index]
+        packet.found_after = n - n_ref
         sub.packet = packet
         self.timing[sub.index] = n_ref & 0xFFFF
         self.cfo[sub.index] = step & 0xFFFFF
@@ -877,7 +895,7 @@ def verdict_words(verdict):
     cycle = getattr(verdict, "symbol_end_cycle", None)
     if cycle is None:
         cycle = 0xFFFFFFFF
-    return [word0, verdict.n_ref & 0xFFFF, verdict.step & 0xFFFFFFFF, extra1, extra2, cycle]
+    return [word0, (verdict.packet.found_after << 16) | (verdict.n_ref & 0xFFFF), verdict.step & 0xFFFFFFFF, extra1, extra2, cycle]
 
 
 def detect_lines(receiver):

@@ -710,23 +710,34 @@ module opd_combiner #(
   end
 
   // EXTRA soft bits of SIGA1 and SIGA2
+  // The four tones leave tens of cycles apart, so they are collected here and
+  // the register loads once at the job's last output. A read then never mixes
+  // two jobs.
+  logic [19:0]                        extra_hold;
+
+  for (genvar tone = 0; tone < 4; tone++) begin : gen_extra_hold
+    always_ff @(posedge clk) begin
+      if (s6_extra && s6_extra_index == 2'(tone)) begin
+        extra_hold[5 * tone +: 5] <= s6_soft;
+      end
+    end
+  end
+
   for (genvar sub = 0; sub < 4; sub++) begin : gen_extra_sub
-    for (genvar tone = 0; tone < 4; tone++) begin : gen_extra_tone
-      logic  hit;
+    logic  job_end;
 
-      assign hit = s6_extra && (s6_stage.slot.sub == 2'(sub)) && (s6_extra_index == 2'(tone));
+    assign job_end = s6_out && s6_last && (s6_stage.slot.sub == 2'(sub));
 
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          extra_soft1[sub][5 * tone +: 5] <= 5'd0;
-          extra_soft2[sub][5 * tone +: 5] <= 5'd0;
-        end else if (hit) begin
-          if (s6_stage.slot.kind == KIND_SIGA1) begin
-            extra_soft1[sub][5 * tone +: 5] <= s6_soft;
-          end
-          if (s6_stage.slot.kind == KIND_SIGA2) begin
-            extra_soft2[sub][5 * tone +: 5] <= s6_soft;
-          end
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        extra_soft1[sub] <= 20'd0;
+        extra_soft2[sub] <= 20'd0;
+      end else if (job_end) begin
+        if (s6_stage.slot.kind == KIND_SIGA1) begin
+          extra_soft1[sub] <= extra_hold;
+        end
+        if (s6_stage.slot.kind == KIND_SIGA2) begin
+          extra_soft2[sub] <= extra_hold;
         end
       end
     end

@@ -57,6 +57,7 @@ module opd_detector (
   localparam logic [4:0]  OP_COUNT      = 5'd20;
   localparam logic [7:0]  DETECT_RUN    = 8'd32;
   localparam logic [7:0]  MAX_RUN       = 8'd200;
+  localparam logic [4:0]  FLAT_RUN      = 5'd16;
   localparam logic [15:0] WAIT_SAMPLES  = 16'd96;
   localparam logic [15:0] JOBS_SAMPLES  = 16'd320;
   localparam logic [7:0]  LTF_START     = 8'd68;
@@ -473,6 +474,13 @@ module opd_detector (
   logic [26:0]          peak;
   logic [24:0]          a16;
   logic [26:0]          a64;
+  logic [19:0]          step_i;
+  logic [19:0]          step_q;
+  logic [20:0]          change;
+  logic [20:0]          change_prev;
+  logic [19:0]          c64_prev_i;
+  logic [19:0]          c64_prev_q;
+  logic                 prev_clk;
   logic [15:0]          relative;
   logic [4:0]           power_exponent;
   logic [4:0]           power_exponent_q;
@@ -482,6 +490,8 @@ module opd_detector (
   logic                 powered;
   logic                 peak_rise;
   logic                 peak_fall;
+  logic                 edge_seen;
+  logic                 flat_seen;
   logic                 wait_done;
   logic                 jobs_done;
   logic [2:0]           due_level;
@@ -510,12 +520,18 @@ module opd_detector (
 
   assign power_fraction = 4'({p16, 4'd0} >> power_exponent);
 
+  // Change of c64 over one sample, which fits 20 bits per component
+  assign step_i = c64_i[19:0] - c64_prev_i;
+  assign step_q = c64_q[19:0] - c64_prev_q;
+
   // L1 norms, with |x| taken as (x ^ sign) + sign
   always_ff @(posedge sample_clk) begin
     a16              <= 25'(c16_i ^ {24{c16_i[23]}}) + 25'(c16_q ^ {24{c16_q[23]}})
                         + 25'(c16_i[23]) + 25'(c16_q[23]);
     a64              <= 27'(c64_i ^ {26{c64_i[25]}}) + 27'(c64_q ^ {26{c64_q[25]}})
                         + 27'(c64_i[25]) + 27'(c64_q[25]);
+    change           <= 21'(step_i ^ {20{step_i[19]}}) + 21'(step_q ^ {20{step_q[19]}})
+                        + 21'(step_i[19]) + 21'(step_q[19]);
     relative         <= head_index - ((state == WAIT) ? stf_end : n_ref);
     power_exponent_q <= power_exponent;
     power_fraction_q <= power_fraction;
@@ -526,6 +542,8 @@ module opd_detector (
     powered    <= p16 >= {7'd0, min_power};
     peak_rise  <= a64 > peak;
     peak_fall  <= {a64, 1'b0} < {1'b0, peak};
+    edge_seen  <= 22'(change) + 22'(change_prev) > 22'(peak[26:6]);
+    flat_seen  <= change <= 21'(peak[26:7]);
     wait_done  <= relative >= WAIT_SAMPLES;
     jobs_done  <= relative >= JOBS_SAMPLES + 16'(hold_off);
     if (relative >= 16'd315) begin
@@ -541,12 +559,35 @@ module opd_detector (
     end
   end
 
+  // The gate also opens in reset, because c64 resets synchronously
+  opd_clock_gate u_cg_prev (
+    .clk         (clk),
+    .enable      (eval_last | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (prev_clk)
+  );
+
+  always_ff @(posedge prev_clk) begin
+    if (!rst_n) begin
+      c64_prev_i  <= '0;
+      c64_prev_q  <= '0;
+      change_prev <= '0;
+    end else begin
+      c64_prev_i  <= c64_i[19:0];
+      c64_prev_q  <= c64_q[19:0];
+      change_prev <= change;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Packet state
   // ---------------------------------------------------------------------------
 
   logic [7:0]           run;
   logic [7:0]           run_next;
+  logic [4:0]           flat;
+  logic                 armed;
+  logic                 edge_start;
   logic [2:0]           due_count;
   logic                 coarse_start;
   logic                 fine_start;
@@ -557,8 +598,10 @@ module opd_detector (
 
   assign run_next     = run + 8'd1;
   assign coarse_start = eval_last & (state == IDLE) & correlated & powered & (run_next == DETECT_RUN);
-  assign fine_start   = eval_last & (state == LTF) & ~peak_rise & peak_fall;
-  assign peak_load    = eval_last & (((state == WAIT) & wait_done) | ((state == LTF) & peak_rise));
+  assign armed        = flat == FLAT_RUN;
+  assign edge_start   = eval_last & (state == LTF) & armed & edge_seen;
+  assign fine_start   = edge_start | (eval_last & (state == LTF) & ~peak_rise & peak_fall);
+  assign peak_load    = eval_last & (((state == WAIT) & wait_done) | ((state == LTF) & peak_rise & ~edge_start));
   assign detection    = coarse_start;
 
   always_ff @(posedge sample_clk) begin
@@ -566,6 +609,7 @@ module opd_detector (
       state        <= IDLE;
       run          <= 8'd0;
       history_full <= 1'b0;
+      flat         <= 5'd0;
     end else if (eval_last) begin
       if (head_index[15:7] != '0) begin
         history_full <= 1'b1;
@@ -595,9 +639,15 @@ module opd_detector (
         WAIT: begin
           if (wait_done) begin
             state <= LTF;
+            flat  <= 5'd0;
           end
         end
         LTF: begin
+          if (flat_seen && !armed) begin
+            flat <= flat + 5'd1;
+          end else if (!flat_seen && !armed) begin
+            flat <= 5'd0;
+          end
           if (fine_start) begin
             state <= JOBS;
             run   <= 8'd0;
@@ -635,8 +685,9 @@ module opd_detector (
     stf_end <= head_index;
   end
 
+  // An edge found at the first sample of L-SIG puts n_ref one sample early
   always_ff @(posedge n_ref_clk) begin
-    n_ref <= head_index - 16'd32;
+    n_ref <= head_index - (edge_start ? 16'd1 : 16'd32);
   end
 
   always_ff @(posedge sample_clk) begin

@@ -2081,8 +2081,9 @@ module opd_tb;
     return phase_ps > RISE_MARGIN_PS && phase_ps < clk_period_ps - RISE_MARGIN_PS;
   endfunction
 
-  // The detector finds a packet's timing at sample n_ref + 32 and TIMING
-  // takes n_ref then (design specification, sections 5.2 and 5.3). The four
+  // TIMING takes n_ref after the sample that ends the LTF state, n_ref + 1
+  // or n_ref + 32 as the expected record gives (design specification,
+  // sections 5.2 and 5.3). The four
   // detectors are copies that see their samples alike, so the update follows
   // the beat of that sample by the same number of cycles on every
   // subchannel. One TIMING read is placed at a chosen offset from that beat
@@ -2104,7 +2105,7 @@ module opd_tb;
     for (int r = 0; r < record_total; r++)
       order.push_back(r);
     order.sort() with (sample_cycle(int'(record_word(item, 0)[25:24]),
-                                    int'(record_word(item, 1)[15:0]) + 32));
+                                    int'(record_word(item, 1)[15:0]) + int'(record_word(item, 1)[31:16])));
     start_case(name);
 
     old_last       = 0;
@@ -2130,7 +2131,7 @@ module opd_tb;
       record  = order[n];
       j       = int'(record_word(record, 0)[25:24]);
       new_ref = record_word(record, 1)[15:0];
-      anchor  = sample_cycle(j, int'(new_ref) + 32);
+      anchor  = sample_cycle(j, int'(new_ref) + int'(record_word(record, 1)[31:16]));
       index   = 0;
       while (record_of[j][index] != record)
         index++;
@@ -2177,7 +2178,7 @@ module opd_tb;
       // Bracket
       if (seen == new_ref) begin
         if (offset <= old_last && old_subchannel >= 0)
-          fail($sformatf("subchannel %0d TIMING took n_ref %0d cycles after the beat of sample n_ref + 32, where subchannel %0d still held the old value",
+          fail($sformatf("subchannel %0d TIMING took n_ref %0d cycles after the beat of the sample that ends the LTF state, where subchannel %0d still held the old value",
                          j, offset, old_subchannel));
         if (new_first < 0 || offset < new_first) begin
           new_first      = offset;
@@ -2187,7 +2188,7 @@ module opd_tb;
           at_done[j] = 1'b1;
       end else if (seen == old_ref) begin
         if (new_first >= 0 && offset >= new_first)
-          fail($sformatf("subchannel %0d TIMING still held %0d, not n_ref %0d, %0d cycles after the beat of sample n_ref + 32, where subchannel %0d had taken it",
+          fail($sformatf("subchannel %0d TIMING still held %0d, not n_ref %0d, %0d cycles after the beat of the sample that ends the LTF state, where subchannel %0d had taken it",
                          j, old_ref, new_ref, offset, new_subchannel));
         if (offset > old_last) begin
           old_last       = offset;
@@ -2202,7 +2203,7 @@ module opd_tb;
     end
     finish_case(name);
 
-    $display("%s: %0d TIMING reads, n_ref taken %0d cycles after the beat of sample n_ref + 32",
+    $display("%s: %0d TIMING reads, n_ref taken %0d cycles after the beat of the sample that ends the LTF state",
              name, probes, new_first);
     for (int j = 0; j < 4; j++)
       if (!below_done[j] || !at_done[j])
