@@ -141,7 +141,7 @@ Table 1 lists every finding with the test or run that covers it.
      - None yet. It costs packets below the SIG fields' own decoding threshold only.
      - Bench runs ``cfo_noise`` and ``verdict_clear`` (the ``acs`` case) include such packets, with the model's outcome
    * - S11
-     - Traceback starts from state 0, so a nonzero tail of the signal field almost never shows as a decoded error.
+     - Traceback starts from state 0, which forces the last six decoded bits to zero, so a nonzero tail of the signal field never shows as a decoded error.
      - low
      - Accepted. The CRC covers the field; the tail check stays as specified.
      - Bench run ``formats`` (CRC errors)

@@ -73,7 +73,8 @@ from which every port budget counts, is 264.7 ps with the sign-off
 derates (``skagway_opd_ss_clocks.txt``). The chip's
 tree should deliver ``clk`` to the pin that much ahead of its own
 registers on the cascade path.
-``ring_clk`` is asynchronous to ``clk``. Each reset is asynchronous and
+``ring_clk`` is asynchronous to ``clk``. It may pause between any two edges,
+because the ring counts its edges and not time. Each reset is asynchronous and
 active low, may be asserted alone and may be of any width that its
 synchronizer captures. Both resets take effect on clock edges, two to three
 edges after the pin falls, so the clocks must run for a reset to act. While

@@ -2,9 +2,9 @@
 .. interface.rst    Skagway-OPD ports, frames and registers
 .. ===========================================================================
 
-==================================
+===================================
 Skagway-OPD interface specification
-==================================
+===================================
 
 1 Overview
 ==========
@@ -64,11 +64,10 @@ domain's logic is in reset. It falls at the second or third rising edge of
 logic and then discarded by the reset. Any low pulse on ``rst_n`` that the
 reset synchronizer captures resets the whole domain, however short.
 
-Beats of one subchannel must be at least 40 cycles apart. The detector of a
-subchannel holds two pending samples, so closer beats are absorbed as long as
-the average spacing is kept. A beat that arrives while both are full is still
-stored, but the detector skips it and sets the subchannel's overrun flag in
-``STATUS``.
+Beats of one subchannel must be at least 40 cycles apart, and that spacing
+may be sustained. The detector of a subchannel holds two pending samples. A
+beat that arrives while both are full is still stored, but the detector skips
+it and sets the subchannel's overrun flag in ``STATUS``.
 
 4 Cascade record and verdict byte
 =================================
@@ -109,7 +108,8 @@ detection of its subchannel. The fields are given in Table 2.
    0      UL        UL flag of the signal field (classes 2 to 5)
    ====== ========= =====================================================
 
-SRG and UL are 0 where the table gives no meaning. The verdict classes are
+SRG and UL are 0 where the table gives no meaning. A SIG_ERROR from the
+signal field keeps the FORMAT found from RL-SIG. The verdict classes are
 given in Table 3.
 
 .. table:: Table 3. Verdict classes
@@ -123,13 +123,16 @@ given in Table 3.
    3     SR_ALLOWED      OBSS color, RSSI below the OBSS-PD level
    4     SR_BLOCKED      OBSS color, RSSI at or above the OBSS-PD level
    5     UNKNOWN_COLOR   OBSS color without a valid table entry
-   6     SIG_ERROR       L-SIG parity, rate or tail failed, or the signal field CRC or
-                         tail failed
+   6     SIG_ERROR       L-SIG parity or rate failed, or the signal field CRC failed
    ===== =============== ============================================================
 
-A verdict is written at most 800 cycles after the last sample of the second
-signal symbol of the packet has been accepted, measured at ``casc_out``.
-``casc_out`` follows ``casc_in`` by 2 cycles.
+A verdict is written at most 800 cycles after the beat that carries sample
+n_ref + 315 has been accepted, measured at ``casc_out``, where n_ref is the
+packet's ``TIMING`` value. That sample ends the window that the block takes
+for HE-SIG-A2 or U-SIG-2, and with exact timing it lies 4 samples before the
+last sample of that symbol as sent. A LEGACY verdict or a SIG_ERROR from L-SIG
+has the same bound, counted from sample n_ref + 155 or n_ref + 75, where the
+windows of RL-SIG and L-SIG end. ``casc_out`` follows ``casc_in`` by 2 cycles.
 
 5 Ring
 ======
@@ -155,7 +158,8 @@ which must time out and send it again. The bytes are given in Table 4.
    ====== ========= ================================================================
    0      HOP       instances still to pass before the target
    1      CONTROL   bits 1:0 command, bit 2 DONE, bit 3 NACK, bits 7:4 passed unchanged
-   2      ADDRESS   register address, or BSS color (bits 5:0) for table commands
+   2      ADDRESS   register address, or BSS color (bits 5:0) for table commands,
+                    which ignore bits 7:6
    3 to 6 DATA      32-bit data, byte 3 least significant
    ====== ========= ================================================================
 
@@ -222,10 +226,14 @@ subchannel (0 to 3).
    ========= ================ ====== ============ =============================================
 
 LAST_INFO is written with every verdict of subchannel i, with the RSSI of the
-packet and the color and UL flag of its signal field (0 where there is none).
-TIMING and CFO are written when a packet's timing is found. EXTRA_SOFT1 and
-EXTRA_SOFT2 are written by every SIGA1 and SIGA2 job. A STATUS bit that is set
-by an overrun in the cycle it is written with 1 stays set.
+packet and the color and UL flag of its signal field (0 where there is none or
+where the field failed its CRC). LAST_INFO and the hit count of a verdict are
+written before its byte appears on ``casc_out``. TIMING and CFO are written
+when a packet's timing is found, within 800 cycles after the beat of sample
+n_ref + 32, which ends the detector's LTF state. EXTRA_SOFT1 and EXTRA_SOFT2
+are written by every SIGA1 and SIGA2 job, within 800 cycles after the beat of
+the last sample of its window (n_ref + 235 or n_ref + 315). A STATUS bit that
+is set by an overrun in the cycle it is written with 1 stays set.
 
 7 Color table
 =============
@@ -267,3 +275,9 @@ Requests that meet on one address or resource are resolved as follows.
   every earlier write to it.
 - Two ring commands never overlap, because each instance executes a frame
   before it forwards it.
+- A ``DETECT`` or ``LEVELS`` write and the samples in the detectors: the
+  write applies to every sample accepted more than 10 cycles after the
+  ``clk`` edge that executes it, and to none accepted more than 64 cycles
+  before that edge. A sample accepted in between may take either value.
+  NON_SRG_LEVEL is used by the classifier instead, and applies to the
+  decisions made after that edge.

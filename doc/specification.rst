@@ -82,10 +82,10 @@ sample index of the subchannel advance by one, and the detector of the
 subchannel receives the sample and its index.
 
 A subchannel delivers one sample every 53.125 cycles at line rate. Beats of
-one subchannel must be at least 40 cycles apart. Each detector holds two
-pending samples. A sample that arrives while both are full is written to the
-buffer, skipped by the detector, and sets that subchannel's overrun flag
-(``STATUS`` register).
+one subchannel must be at least 40 cycles apart, and that spacing may be
+sustained. Each detector holds two pending samples. A sample that arrives
+while both are full is written to the buffer, skipped by the detector, and
+sets that subchannel's overrun flag (``STATUS`` register).
 
 4.2 Sample buffer word
 ----------------------
@@ -148,12 +148,14 @@ the running sums of sample n have been updated. ``run`` counts samples.
    LTF       if a64 > M: M = a64 and c64_lat = c64; run += 1           JOBS when 2*a64 < M, with n_ref = n - 32
                                                                        (carrier offset 5.3, LTF job posted);
                                                                        IDLE when run reaches 200
-   JOBS      post the jobs of Table 3 in turn, until the last one      IDLE when n = n_ref + 320 + HOLD_OFF
-             or an abort
+   JOBS      post the jobs of Table 3 in turn, until the last one      IDLE when n - n_ref, modulo 2^16, reaches or
+             or an abort                                               passes 320 + HOLD_OFF
    ========= ========================================================= ==================================================
 
 ``run`` is cleared on every state change. The comparisons in LTF are made in
-the order given, so a sample that raises M cannot end the state. MIN_POWER and
+the order given, so a sample that raises M cannot end the state. When an end
+condition and the limit of 200 samples meet on one sample, the end condition
+is taken. MIN_POWER and
 HOLD_OFF come from the ``DETECT`` register. An abort from the signal checks
 (7.4) drops the jobs of the packet that are not yet posted. It has no effect
 in any other state. The end of JOBS depends only on n_ref, so the detector
@@ -192,6 +194,7 @@ With P = p16_lat (the power over 16 samples of four antennas)::
 
 L[f] is 10*log10(1 + f/16) rounded to the nearest integer. rssi is in dBm,
 signed, in 1 dB steps, and RSSI_OFFSET comes from the ``LEVELS`` register.
+RSSI_OFFSET is the value in force when the detector enters STF.
 
 5.5 Symbol jobs
 ---------------
@@ -461,9 +464,8 @@ repeats this computation and fails if the bound exceeds 63.
 
 L-SIG (24 decoded bits b[0..23]): RATE is b[0..3], b[4] is reserved, LENGTH
 is b[5..16] (b[5] least significant), b[17] is even parity over b[0..17] and
-b[18..23] is the tail. L-SIG passes when the parity holds, b[3] is 1 and the
-tail is zero. A failing L-SIG gives a verdict of class SIG_ERROR and aborts
-the packet.
+b[18..23] is the tail. L-SIG passes when the parity holds and b[3] is 1. A
+failing L-SIG gives a verdict of class SIG_ERROR and aborts the packet.
 
 RL-SIG: the 24 bits decoded from the RLSIG job are compared with those of
 L-SIG. If they differ, the packet is legacy: verdict class LEGACY, format 0,
@@ -479,9 +481,12 @@ one bit at a time::
        c = ((c << 1) & 0xFF) ^ (f ? 0x07 : 0)
    crc = ~c[7:4]                         (c[7] sent first, in b[42])
 
-The field passes when b[42..45] equals crc[3], crc[2], crc[1], crc[0] and the
-tail b[46..51] is zero. A failing field gives class SIG_ERROR. A passing
-field gives the BSS color and the UL flag by format, as in Table 5.
+The field passes when b[42..45] equals crc[3], crc[2], crc[1], crc[0]. Both
+tails (b[18..23] of L-SIG and b[46..51] of the field) are also compared with
+zero, but that comparison cannot fail, because the traceback of 7.2 starts
+from state 0, which forces the last six decoded bits to zero. A failing field
+gives class SIG_ERROR. A passing field gives the BSS color and the UL flag by
+format, as in Table 5.
 
 .. table:: Table 5. Fields by format
 
@@ -576,8 +581,9 @@ times that figure, 150,000 cells.
 
 A subchannel symbol of four antennas takes 128 cycles with 2 lanes, so the
 four subchannels of an 80 MHz symbol take 512 of the 4,250 cycles of a 4 us
-symbol. The latency from the last sample of the second signal symbol to the
-verdict on ``casc_out`` is budgeted in Table 6 for the subchannel served last.
+symbol. The latency from the last sample of the SIGA2 window (n_ref + 315) to
+the verdict on ``casc_out`` is budgeted in Table 6 for the subchannel served
+last.
 
 .. table:: Table 6. Verdict latency, 2 lanes
 
@@ -676,26 +682,28 @@ original and is fed from its region tap. The free registers of a region hang
 on free taps of about 300 flops each, so gated and free branches both pass
 one cell below the region tap. The trunk, the taps, the gates and their
 clones and the leaf buffers are SLVT. Every branch is measured before any
-padding and then padded with delay buffers so that the latest register
-arrives by 330 ps at SS, 20 ps inside the limit for the routing that
-follows. The SRAM clock pins are clocked 40 ps after that target, because
-setup into the SRAMs is short while their outputs have over 200 ps to spare,
-and their inputs keep 50 ps of hold. The ``casc_in`` port registers have a
-tap of their own 25 ps ahead of the target, which saves hold buffers behind
-``casc_in``. Clock gates sit in the units they gate, and their test enable is
-``scan_en``. After the tree, run r08 gives 248 to 318 ps at the flops and up
-to 331 ps at an SRAM clock pin, a skew of 70 ps and 31 ps for the port
-registers, with estimated parasitics.
+padding and then padded with delay buffers to a common target, set so that
+the latest register arrives by 350 ps at SS with estimated parasitics. The
+estimate reads the routed tree late, which leaves the margin for the routing
+that follows. The SRAM clock pins are clocked 20 ps after the common target,
+because setup into the SRAMs is short while their outputs have over 200 ps
+to spare, and their inputs keep 50 ps of hold. The ``casc_in`` port
+registers have a tap of their own 15 ps ahead of the common target, which
+saves hold buffers behind ``casc_in``. Clock gates sit in the units they
+gate, and their test enable is ``scan_en``. After the tree, run r08 gives 248
+to 318 ps at the flops and up to 331 ps at an SRAM clock pin, a skew of 70 ps
+and 31 ps for the port registers, with estimated parasitics.
 
 The power grid uses M1 and M2 followpins, M5 pairs every 2.7 um and M6
 pairs every 5.4 um that also reach the SRAMs' M4 rails, 0.544 um M7 straps at a 10.8 um pitch
 that cross the M6 and M8 straps, and 1.6 um straps on M8 and M9 at a 5.4 um
-pitch, with the supply pins on M9. Every via array joins two adjacent
-layers, so no stack from M5 to M8 leaves an M6 or M7 landing wider than the
-640 nm limit, and the arrays from M6 up use a cut pitch of 78 nm (114 nm
-from M8 to M9). Each SRAM has a grid of its own centred on its M4 rails,
-because the current of a macro enters the grid along its centre line: the
-256x128 macros get M5 straps every 2.7 um and M7 straps every 5.4 um, and the
+pitch, with the supply pins on M9. One via array joins the M2 followpins to
+M5, and every other array joins two adjacent layers, so no stack from M5 to
+M8 leaves an M6 or M7 landing wider than the 640 nm limit, and the arrays
+from M6 up use a cut pitch of 78 nm (114 nm from M8 to M9). Each SRAM has a
+grid of its own centred on its M4 rails, because the current of a macro
+enters the grid along its centre line: the 256x128 macros get M5 straps
+every 2.7 um and M7 straps every 5.4 um, and the
 survivor register file and the color table get 0.408 um M5 straps every
 1.008 um, M6 pairs every 1.35 um and M7 pairs every 2.7 um. Signals route on
 M2 to M7. A clock tree cell draws ten times the current of a logic cell, so

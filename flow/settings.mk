@@ -157,8 +157,9 @@ export CTS_GATE_CELL        = ICGx1_ASAP7_75t_SL
 export CTS_GATE_CLUSTER     = 300
 
 # Branches are padded by delay buffers of about CTS_DELAY_STEP_PS each, so
-# that the latest register arrives by CTS_INSERTION_PS at SS, 20 ps inside
-# the 350 ps limit for the routing that follows. A gate may follow the free
+# that the latest register arrives by CTS_INSERTION_PS at SS on the estimate.
+# This is the 350 ps limit itself, because the estimate reads the routed tree
+# late (below), which leaves the margin for routing. A gate may follow the free
 # registers of its own unit by up to CTS_UNIT_ALIGN_PS. A gate or SRAM later
 # than its target by more than CTS_EXPRESS_LATE_PS joins the trunk higher up.
 #
