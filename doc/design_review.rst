@@ -113,8 +113,8 @@ Table 1 lists every finding with the test or run that covers it.
    * - S5
      - The delay-64 correlation is flat for 33 samples, so its maximum does not locate the symbol.
      - medium
-     - Timing from the half-maximum crossing of the falling edge (specification 5.2)
-     - Bench runs ``cfo_noise`` and ``tones`` (TIMING against the model)
+     - Timing from the edge of L-SIG, where the one-sample change of c64 leaves the plateau; the half-maximum crossing of the falling edge only where no plateau is seen (specification 5.2)
+     - Bench runs ``cfo_noise`` and ``tones`` (TIMING against the model); the reference model's timing sweep (run r21)
    * - S6
      - The fine carrier estimate alone aliases above 156 kHz, below the 240 kHz of ordinary clients.
      - medium
@@ -128,8 +128,8 @@ Table 1 lists every finding with the test or run that covers it.
    * - S8
      - At 20 dB on a flat channel the half-maximum crossing puts n_ref 7 samples early to 11 late, so with 4 samples of early start a late estimate takes part of the next symbol into the window.
      - medium
-     - None yet. The cross terms of L-SIG with the long training symbols bend the falling edge, so the linear-ramp assumption of 5.2 does not hold. A cross-correlation with the known long training symbol is the planned fix.
-     - Open. Model figure: n_ref error -7 to +11 samples (reference model, high-SNR run); bench runs check TIMING bit-exactly against the model, not against the true start
+     - Fixed. The cross terms of L-SIG with the second long training symbol bend the falling edge by an amount that L-SIG's content sets (-10 to +19 samples on a noise-free flat channel over every LENGTH), and a late estimate gave late and wrong verdicts. The LTF state now ends where the one-sample change of c64 leaves its plateau (specification 5.2), with n_ref one sample early when the edge is found at once.
+     - Timing sweep of the reference model over every LENGTH and four formats (run r21): -1 to +1 on a flat channel noise-free, at 30 and 20 dB; -1 to +3 on multipath channels noise-free and at 30 dB. Still open: at 20 dB on multipath 0.5% of estimates and at 15 dB on a flat channel 4% fall outside -2 to +3 (-16 to +15), where a late one can break the latency bound under full load. Bench runs of the late-timing cases check class and latency against the packets as sent
    * - S9
      - Truncating samples to their top byte adds a -0.5 LSB offset that correlates at every lag, so quiet noise below about 250 RMS triggers a false detection about every 1000 samples at the reset MIN_POWER of 64.
      - low

@@ -126,13 +126,11 @@ given in Table 3.
    6     SIG_ERROR       L-SIG parity or rate failed, or the signal field CRC failed
    ===== =============== ============================================================
 
-A verdict is written at most 800 cycles after the beat that carries sample
-n_ref + 315 has been accepted, measured at ``casc_out``, where n_ref is the
-packet's ``TIMING`` value. That sample ends the window that the block takes
-for HE-SIG-A2 or U-SIG-2, and with exact timing it lies 4 samples before the
-last sample of that symbol as sent. A LEGACY verdict or a SIG_ERROR from L-SIG
-has the same bound, counted from sample n_ref + 155 or n_ref + 75, where the
-windows of RL-SIG and L-SIG end. ``casc_out`` follows ``casc_in`` by 2 cycles.
+A verdict reaches ``casc_out`` at most 800 cycles after the beat that carries
+the last sample of HE-SIG-A2 or U-SIG-2 as sent, 319 samples after the first
+sample of L-SIG, whatever the timing estimate. A LEGACY verdict or a
+SIG_ERROR from L-SIG has the same bound, counted from the last sample of
+RL-SIG or L-SIG. ``casc_out`` follows ``casc_in`` by 2 cycles.
 
 5 Ring
 ======
@@ -229,10 +227,12 @@ LAST_INFO is written with every verdict of subchannel i, with the RSSI of the
 packet and the color and UL flag of its signal field (0 where there is none or
 where the field failed its CRC). LAST_INFO and the hit count of a verdict are
 written before its byte appears on ``casc_out``. TIMING and CFO are written
-when a packet's timing is found, within 800 cycles after the beat of sample
-n_ref + 32, which ends the detector's LTF state. EXTRA_SOFT1 and EXTRA_SOFT2
-are written by every SIGA1 and SIGA2 job, within 800 cycles after the beat of
-the last sample of its window (n_ref + 235 or n_ref + 315). A STATUS bit that
+when a packet's timing is found, within 800 cycles after the beat of the
+sample that ends the detector's LTF state (n_ref + 1, or n_ref + 32 after
+the half-maximum exit). EXTRA_SOFT1 and EXTRA_SOFT2 are written once by
+every SIGA1 and SIGA2 job, within 800 cycles after the beat of the last
+sample of its window (n_ref + 235 or n_ref + 315), so a read returns the
+value of one job. A STATUS bit that
 is set by an overrun in the cycle it is written with 1 stays set.
 
 7 Color table

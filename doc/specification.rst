@@ -143,28 +143,39 @@ the running sums of sample n have been updated. ``run`` counts samples.
              else run = 0                                              and p16_lat = p16 of this sample (RSSI, 5.4)
    STF       run += 1                                                  WAIT when 2*a16 <= p16, with stf_end = n;
                                                                        IDLE when run reaches 200
-   WAIT      none                                                      LTF when n = stf_end + 96, with M = a64
-                                                                       and c64_lat = c64
-   LTF       if a64 > M: M = a64 and c64_lat = c64; run += 1           JOBS when 2*a64 < M, with n_ref = n - 32
-                                                                       (carrier offset 5.3, LTF job posted);
-                                                                       IDLE when run reaches 200
+   WAIT      none                                                      LTF when n = stf_end + 96, with M = a64,
+                                                                       c64_lat = c64 and flat = 0
+   LTF       d = abs(D.I) + abs(D.Q), D = c64[n] - c64[n-1];           JOBS when flat was 16 and d[n] + d[n-1] > M >> 6,
+             flat += 1 if d <= M >> 7, else flat = 0, until            with n_ref = n - 1 (edge exit); JOBS when
+             flat is 16, then flat holds; run += 1; unless             2*a64 < M, with n_ref = n - 32 (either way,
+             the edge exit is taken: if a64 > M: M = a64 and           carrier offset 5.3 and LTF job posted);
+             c64_lat = c64                                             IDLE when run reaches 200
    JOBS      post the jobs of Table 3 in turn, until the last one      IDLE when n - n_ref, modulo 2^16, reaches or
              or an abort                                               passes 320 + HOLD_OFF
    ========= ========================================================= ==================================================
 
-``run`` is cleared on every state change. The comparisons in LTF are made in
-the order given, so a sample that raises M cannot end the state. When an end
-condition and the limit of 200 samples meet on one sample, the end condition
-is taken. MIN_POWER and
+``run`` is cleared on every state change. In LTF the edge exit is tested
+first, with M and flat as they stood before the sample, and a sample that
+takes it leaves M and c64_lat unchanged. Otherwise a sample that raises M
+cannot end the state. When an end condition and the limit of 200 samples
+meet on one sample, the end condition is taken. MIN_POWER and
 HOLD_OFF come from the ``DETECT`` register. An abort from the signal checks
 (7.4) drops the jobs of the packet that are not yet posted. It has no effect
 in any other state. The end of JOBS depends only on n_ref, so the detector
 re-arms at a sample that the reference model can predict.
 
-n_ref is the index of the first sample of L-SIG (its guard interval
-included). The delay-64 correlation stays flat while its window lies in the
-two long training symbols and falls linearly over the next 64 samples, so it
-crosses half its maximum 32 samples after the end of the second symbol.
+n_ref is the estimate of the index of the first sample of L-SIG (its guard
+interval included). While r[n] repeats r[n-64] inside the long training
+field, every term that enters c64 equals the one that leaves it, so d stays
+at the noise and flat reaches 16 on the 33-sample plateau of c64, whatever
+the carrier offset. The first sample of L-SIG breaks the repetition and
+raises d to about the mean power of one sample (M >> 6), so the edge exit
+is taken at that sample or the next and n_ref lands one sample early or on
+it. The sum over two samples keeps a single noise spike on the plateau from
+ending the state. The half-maximum exit serves a plateau that noise or the
+channel breaks up. Its estimate is biased by the cross terms of L-SIG with
+the second long training symbol, by up to 19 samples on a noise-free flat
+channel.
 
 5.3 Carrier offset
 ------------------
