@@ -44,6 +44,11 @@ SAMPLES_PER_US  = 20
 NOISE_FLOOR     = 400
 NOMINAL_RMS     = 4096
 
+# Beat spacing of one subchannel as (cycles, samples): line rate, and the
+# closest spacing that the interface allows
+LINE_SPACING    = (425, 8)
+MIN_SPACING     = (40, 1)
+
 # Packets start at least this far apart, so the detector has left its hold-off
 # (n_ref + 320 + HOLD_OFF) and counted a full run before the next short training.
 PACKET_PITCH    = 1000
@@ -98,7 +103,7 @@ class TxPacket:
 
 class Case:
     def __init__(self, name, seed, duration_us, description, noise_rms=NOISE_FLOOR,
-                 offsets=None, ppm=(0, 0, 0, 0)):
+                 offsets=None, ppm=(0, 0, 0, 0), spacing=LINE_SPACING):
         self.name = name
         self.description = description
         self.rng = np.random.default_rng(seed)
@@ -106,6 +111,8 @@ class Case:
         self.noise_rms = noise_rms
         self.offsets = offsets if offsets is not None else (0, 13, 27, 40)
         self.ppm = ppm
+        self.spacing = spacing
+        self.judge_sent = False
         self.tx = [[] for _ in range(4)]
         self.groups = [config_group()]
         self.events = []
@@ -180,11 +187,12 @@ class Case:
 
     def beat_schedule(self):
         """Cycle of every sample, with the port's one beat a cycle enforced."""
+        cycles, samples = self.spacing
         ideal = []
         for subchannel in range(4):
             rate = 10 ** 6 + self.ppm[subchannel]
             for k in range(self.length):
-                cycle = self.offsets[subchannel] + (k * 425 * rate) // (8 * 10 ** 6)
+                cycle = self.offsets[subchannel] + (k * cycles * rate) // (samples * 10 ** 6)
                 ideal.append((cycle, subchannel, k))
         ideal.sort()
         schedule = []
@@ -252,6 +260,11 @@ def sample_bases(case):
     return bases
 
 
+# Last sample of the deciding symbol from the first sample of L-SIG, by the
+# job that decides: L-SIG, RL-SIG, or HE-SIG-A2 and U-SIG-2
+SYMBOL_LAST = {model.JOB_LSIG: 79, model.JOB_RLSIG: 159, model.JOB_SIGA2: 319}
+
+
 def attach_expectations(case, prefix):
     beats, groups, events = model.read_case(prefix)
     receiver = model.run_case(beats, groups, events)
@@ -267,9 +280,10 @@ def attach_expectations(case, prefix):
         verdict.tx = match
         if match is not None:
             match.verdict = verdict
-        if verdict.packet.decision_job == model.JOB_SIGA2:
+        last = SYMBOL_LAST.get(verdict.packet.decision_job)
+        if last is not None:
             n0 = match.n0 if match is not None else global_ref
-            verdict.symbol_end_cycle = case.sample_cycle[verdict.subchannel][n0 + 319]
+            verdict.symbol_end_cycle = case.sample_cycle[verdict.subchannel][n0 + last]
     return receiver
 
 
@@ -283,6 +297,47 @@ def write_expectations(receiver, prefix):
     with open(prefix + ".detect.hex", "w") as handle:
         for word in model.detect_lines(receiver):
             handle.write(f"{word:010X}\n")
+
+
+def sent_verdict(packet):
+    """Class, format and deciding symbol's last sample of a packet as sent."""
+    spec = packet.spec
+    if spec.lsig_fails:
+        return model.SIG_ERROR, FORMAT_LEGACY, SYMBOL_LAST[model.JOB_LSIG]
+    if spec.format == FORMAT_LEGACY:
+        return model.LEGACY, FORMAT_LEGACY, SYMBOL_LAST[model.JOB_RLSIG]
+    if spec.signal_fails:
+        return model.SIG_ERROR, spec.format, SYMBOL_LAST[model.JOB_SIGA2]
+    assert spec.color == OWN_COLOR, "a packet judged as sent needs the own color or none"
+    return model.INTRA_BSS, spec.format, SYMBOL_LAST[model.JOB_SIGA2]
+
+
+def write_sent(case, prefix):
+    with open(prefix + ".sent.hex", "w") as handle:
+        for subchannel in range(4):
+            for packet in sorted(case.tx[subchannel], key=lambda p: p.n0):
+                verdict_class, fmt, last = sent_verdict(packet)
+                cycle = case.sample_cycle[subchannel][packet.n0 + last]
+                word = (cycle << 8) | (verdict_class << 4) | (fmt << 2) | subchannel
+                handle.write(f"{word:010X}\n")
+        handle.write("F" * 10 + "\n")
+
+
+def report_sent(case):
+    """Print each packet whose model verdict differs from the packet as sent."""
+    for subchannel in range(4):
+        for packet in case.tx[subchannel]:
+            verdict_class, fmt, _ = sent_verdict(packet)
+            verdict = packet.verdict
+            if verdict is None:
+                print(f"{case.name}: subchannel {subchannel} packet at sample {packet.n0} "
+                      f"(LENGTH {packet.spec.length()}) has no verdict")
+            elif (verdict.verdict_class, verdict.format) != (verdict_class, fmt):
+                print(f"{case.name}: subchannel {subchannel} packet at sample {packet.n0} "
+                      f"(LENGTH {packet.spec.length()}) sent as "
+                      f"{model.CLASS_NAMES[verdict_class]} {model.FORMAT_NAMES[fmt]}, "
+                      f"the model gives {model.CLASS_NAMES[verdict.verdict_class]} "
+                      f"{model.FORMAT_NAMES[verdict.format]} with n_ref {verdict.n_ref - packet.n0:+d}")
 
 
 def decode_summary(case, receiver):
@@ -555,6 +610,137 @@ def check_limits(case, receiver):
         "limits: the packet after the training burst was not detected"
 
 
+# ==============================================================================
+# Verdict latency as sent
+# ==============================================================================
+
+# L-SIG LENGTH values whose L-SIG moves the timing found late, and ones that
+# move it so far that L-SIG is lost
+LATE_LENGTHS    = {FORMAT_HE_SU: 1030, FORMAT_HE_MU: 2144}
+LOST_LENGTHS    = {FORMAT_HE_SU: 3421, FORMAT_EHT: 3753}
+SENT_PITCH      = 1000
+SENT_FIRST      = 120
+
+ALL_SAME        = {0: 0, 1: 0, 2: 0, 3: 0}
+OVERTAKEN       = {0: 0, 1: 0, 2: -1, 3: -1}
+ALONE           = {0: 0}
+
+
+def sent_case(name, seed, plan, description, spacing=LINE_SPACING):
+    """Groups of own-color packets on a clean flat channel, one group every
+    SENT_PITCH samples, whose verdicts are judged against the packets as sent.
+    A group gives each subchannel's start shift in samples, the format and the
+    L-SIG LENGTH (None for the one of the packet's duration)."""
+    case = Case(name, seed, (len(plan) * SENT_PITCH + 200) / SAMPLES_PER_US,
+                description + " Flat channels with no noise or carrier offset, own color, "
+                "every group after at least 120 samples of zeros. Each verdict must give the "
+                "class and format of its packet as sent within 800 cycles of the last sample "
+                "of the deciding symbol as sent.",
+                noise_rms=0, offsets=(0, 1, 2, 3), spacing=spacing)
+    case.judge_sent = True
+    for group, (shifts, fmt, length) in enumerate(plan):
+        start = SENT_FIRST + group * SENT_PITCH
+        for subchannel, shift in shifts.items():
+            spec = PacketSpec(fmt, color=OWN_COLOR, ul=group & 1, data_symbols=2,
+                              lsig_length=length)
+            case.add(subchannel, spec, start=start + shift, level_db=0.0, cfo=0.0,
+                     channel="flat")
+    return case
+
+
+COMMON_PLAN     = [(ALL_SAME, FORMAT_HE_SU, None), (OVERTAKEN, FORMAT_HE_SU, None),
+                   (ALL_SAME, FORMAT_HE_MU, None), (OVERTAKEN, FORMAT_EHT, None)]
+
+COMMON_GROUPS   = ("Four groups in which every subchannel carries a packet with the same L-SIG, "
+                   "an HE SU, HE SU, HE MU and EHT packet with the LENGTH of its duration. In "
+                   "groups 1 and 3 the packets start at the same sample index, with the beats "
+                   "of subchannels 0 to 3 in consecutive cycles, so subchannel 3 is served last. "
+                   "In groups 2 and 4 subchannels 2 and 3 start one sample earlier, so that at "
+                   "the end of the job of subchannel 2 the later jobs of subchannels 0 and 1 are "
+                   "taken before the waiting one of subchannel 3.")
+
+
+def case_line_rate():
+    return sent_case("line_rate", 111, COMMON_PLAN,
+                     COMMON_GROUPS + " Each subchannel delivers its beats at line rate, 53 "
+                     "cycles apart with every eighth gap 54.")
+
+
+def case_min_spacing():
+    return sent_case("min_spacing", 112, COMMON_PLAN,
+                     COMMON_GROUPS + " Each subchannel delivers its beats 40 cycles apart, the "
+                     "closest spacing that the interface allows, for the whole case.",
+                     spacing=MIN_SPACING)
+
+
+def case_late_alone():
+    return sent_case("late_alone", 119, [(ALONE, FORMAT_HE_MU, LATE_LENGTHS[FORMAT_HE_MU])],
+                     "An HE MU packet with L-SIG LENGTH 2144 on subchannel 0 alone, at line "
+                     "rate. Its L-SIG moves the timing that the detector finds late.")
+
+
+def case_late_four():
+    return sent_case("late_four", 115, [(ALL_SAME, FORMAT_HE_SU, LATE_LENGTHS[FORMAT_HE_SU]),
+                                        (ALL_SAME, FORMAT_HE_MU, LATE_LENGTHS[FORMAT_HE_MU])],
+                     "Two groups in which every subchannel carries a packet with the same L-SIG "
+                     "at the same sample index, at line rate with the beats of subchannels 0 to "
+                     "3 in consecutive cycles: an HE SU packet with L-SIG LENGTH 1030, then an "
+                     "HE MU packet with LENGTH 2144. Both L-SIG contents move the timing found "
+                     "late, and subchannel 3 is served last.")
+
+
+def case_lost_lsig():
+    return sent_case("lost_lsig", 116, [(ALONE, FORMAT_HE_SU, LOST_LENGTHS[FORMAT_HE_SU]),
+                                        (ALONE, FORMAT_EHT, LOST_LENGTHS[FORMAT_EHT])],
+                     "An HE SU packet with L-SIG LENGTH 3421 and then an EHT packet with LENGTH "
+                     "3753, on subchannel 0 alone at line rate. Both L-SIG contents move the "
+                     "timing found so far that L-SIG no longer decodes where it is taken.")
+
+
+# ==============================================================================
+# EXTRA_SOFT reads
+# ==============================================================================
+
+EXTRA_HOLD_OFF  = 32
+EXTRA_PITCH     = 760
+EXTRA_STAGGER   = 190
+EXTRA_ROUNDS    = 8
+
+
+def case_extra_soft():
+    case = Case("extra_soft", 113, (EXTRA_ROUNDS * EXTRA_PITCH + 4 * EXTRA_STAGGER) / SAMPLES_PER_US,
+                f"HE SU, HE MU and EHT packets at 0 to 3 dB above the nominal level, each "
+                f"through its own three-path channel, so that the EXTRA_SOFT registers change "
+                f"with every packet. Ring group 0 also writes DETECT with HOLD_OFF "
+                f"{EXTRA_HOLD_OFF}, so that the packets follow each other closely. The "
+                f"subchannels take turns, one packet each, every {EXTRA_STAGGER} samples, so "
+                f"that the signal jobs of different subchannels never meet and a register read "
+                f"can be placed at a chosen cycle after the last sample of a SIGA1 or SIGA2 "
+                f"window. Every packet decodes, so each read has a known old and new value.",
+                offsets=(4, 18, 31, 45))
+    case.groups[0].append((model.CMD_REG_WRITE, model.REG_DETECT,
+                           (EXTRA_HOLD_OFF << 16) | (model.DETECT_RESET & 0xFFFF)))
+    for round_index in range(EXTRA_ROUNDS):
+        for subchannel in range(4):
+            spec = case.random_spec(formats=(FORMAT_HE_SU, FORMAT_HE_MU, FORMAT_EHT),
+                                    weights=(1, 1, 1), colors=(OWN_COLOR,) + OBSS_COLORS)
+            spec.data_symbols = 1
+            start = 200 + round_index * EXTRA_PITCH + subchannel * EXTRA_STAGGER
+            case.add(subchannel, spec, start=start, level_db=float(case.rng.uniform(0, 3)))
+    return case
+
+
+def check_extra_soft(case, receiver):
+    """Each packet of the case must decode with its EXTRA_SOFT values."""
+    for subchannel in range(4):
+        for packet in case.tx[subchannel]:
+            verdict = packet.verdict
+            assert verdict is not None and verdict.extra1 is not None, \
+                f"extra_soft: subchannel {subchannel} packet at sample {packet.n0} has no " \
+                "passing signal field"
+    assert all(v.tx is not None for v in receiver.verdicts), "extra_soft: a verdict has no packet"
+
+
 def case_latency(deltas=None):
     case = Case("latency", 106, 195,
                 "Three groups of packets in which subchannels 0 to 2 find L-SIG at the same "
@@ -727,12 +913,15 @@ def reset_ring_case():
 # ==============================================================================
 
 CASES = ["workload", "formats", "cfo_noise", "latency", "tones", "acs", "reset_main",
-         "reset_ring", "levels", "limits"]
+         "reset_ring", "levels", "limits", "line_rate", "min_spacing", "late_alone", "late_four",
+         "lost_lsig", "extra_soft"]
 
 BUILDERS = {"workload": case_workload, "formats": case_formats, "cfo_noise": case_cfo_noise,
             "latency": latency_case, "tones": case_tones, "acs": case_acs,
             "reset_main": reset_main_case, "reset_ring": reset_ring_case,
-            "levels": case_levels, "limits": case_limits}
+            "levels": case_levels, "limits": case_limits, "line_rate": case_line_rate,
+            "min_spacing": case_min_spacing, "late_alone": case_late_alone,
+            "late_four": case_late_four, "lost_lsig": case_lost_lsig, "extra_soft": case_extra_soft}
 
 
 def check_quiet(case, receiver):
@@ -756,7 +945,12 @@ def generate(name, directory):
     check_quiet(case, receiver)
     if name == "limits":
         check_limits(case, receiver)
+    if name == "extra_soft":
+        check_extra_soft(case, receiver)
     write_expectations(receiver, prefix)
+    if case.judge_sent:
+        write_sent(case, prefix)
+        report_sent(case)
     return case, receiver
 
 
@@ -816,8 +1010,9 @@ def write_readme(directory, summaries):
              "Files",
              "=====",
              "",
-             "Each case NAME has six files, all hexadecimal with one fixed-width word a line",
-             "and a last line of all F digits. The fields are listed in the following table.",
+             "Each case NAME has six files, and a case that is judged against its packets as",
+             "sent has a seventh. All are hexadecimal with one fixed-width word a line and a",
+             "last line of all F digits. The fields are listed in the following table.",
              "",
              ".. table:: Case files",
              "",
@@ -831,6 +1026,8 @@ def write_readme(directory, summaries):
              "   NAME.expect.hex  8         six words for each expected verdict",
              "   NAME.table.hex   8         color table at the end, {3'b000, valid, word}",
              "   NAME.detect.hex  10        cycle[31:0], 6'b000000, subchannel[1:0]",
+             "   NAME.sent.hex    10        cycle[31:0], 1'b0, class[2:0], format[1:0],",
+             "                              subchannel[1:0]",
              "   ================ ========= ===================================================",
              "",
              "Cycles count ``clk`` cycles from the start of the case, after ring group 0 has",
@@ -838,15 +1035,23 @@ def write_readme(directory, summaries):
              "2 holds ``ring_rst_n`` low for ARGUMENT ``ring_clk`` cycles and type 3 sends",
              "ring group ARGUMENT. The six words of a verdict are {subchannel, verdict bits",
              "6:0, RSSI, color}, n_ref, the carrier step, EXTRA_SOFT1, EXTRA_SOFT2 and the",
-             "cycle of the beat with the last sample of the second signal symbol. Words that",
-             "do not apply, and table entries that are not checked, are FFFFFFFF. The",
-             "verdicts are listed by subchannel in packet order.",
+             "cycle of the beat with the last sample of the deciding symbol as sent. That is",
+             "L-SIG for a SIG_ERROR found there, RL-SIG for LEGACY and the second signal",
+             "symbol otherwise. Words that do not apply, and table entries that are not",
+             "checked, are FFFFFFFF. The verdicts are listed by subchannel in packet order.",
              "",
              "A detect line stands for each detection (a detector entering its STF state),",
              "in time order, with the cycle of the beat whose sample completes it. Each",
              "detection clears bits 6:0 of the subchannel's own verdict byte on",
              "``casc_out`` within the bound given in section 4 of the Skagway-OPD interface",
              "specification.",
+             "",
+             "A sent line stands for each packet as sent, by subchannel in packet order,",
+             "with the class and format that the packet must get and the cycle of the beat",
+             "with the last sample of its deciding symbol as sent. The verdicts of such a",
+             "case are judged against these lines as well as against the expected results,",
+             "so a timing found late cannot move the bound or the class. The generator",
+             "prints each packet whose model verdict differs from its sent line.",
              "",
              "Configuration",
              "=============",

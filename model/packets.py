@@ -185,7 +185,7 @@ class PacketSpec:
     """Contents of one transmitted packet."""
 
     def __init__(self, fmt, color=0, ul=0, data_symbols=4, parity_error=False,
-                 rate_error=False, crc_error=False, signal_gain=1.0):
+                 rate_error=False, crc_error=False, signal_gain=1.0, lsig_length=None):
         self.format = fmt
         self.color = color
         self.ul = ul
@@ -194,6 +194,7 @@ class PacketSpec:
         self.rate_error = rate_error
         self.crc_error = crc_error
         self.signal_gain = signal_gain
+        self.lsig_length = lsig_length
         self.signal_bits = None
         self.lsig = None
 
@@ -206,6 +207,8 @@ class PacketSpec:
         return self.crc_error
 
     def length(self):
+        if self.lsig_length is not None:
+            return self.lsig_length
         symbols_after = self.symbols_after_lsig()
         if self.format == FORMAT_LEGACY:
             return 3 * self.data_symbols - 3
