@@ -215,6 +215,7 @@ module opd_tb;
   logic [31:0]  expect_mem [MAX_RECORDS * 6 + 1];
   logic [31:0]  table_mem  [65];
   logic [39:0]  detect_mem [MAX_DETECTS];
+  logic [39:0]  sent_mem   [MAX_RECORDS + 1];
 
   // Kept beats whose sample completes a detection
   bit           detect_beat [MAX_BEATS];
@@ -232,6 +233,12 @@ module opd_tb;
   int record_of    [4][MAX_RECORDS];
   int record_count [4];
   int record_next  [4];
+
+  // Packets as sent, in order on each subchannel, when the case lists them
+  bit sent_given = 1'b0;
+  int sent_of    [4][MAX_RECORDS];
+  int sent_count [4];
+  int sent_next  [4];
 
   function automatic bit file_exists(string path);
     int handle;
@@ -256,6 +263,10 @@ module opd_tb;
 
   function automatic logic [31:0] record_word(int record, int word);
     return expect_mem[record * 6 + word];
+  endfunction
+
+  function automatic int sent_cycle(int line);
+    return int'(sent_mem[line][39:8]);
   endfunction
 
   // Keeps the beats and records of the subchannels in keep_mask
@@ -388,6 +399,36 @@ module opd_tb;
     if (detect_total < 0)
       fail($sformatf("%s detect: no sentinel", name));
 
+    // Packets as sent, when the case gives them
+    foreach (sent_count[j]) begin
+      sent_count[j] = 0;
+      sent_next[j]  = 0;
+    end
+    sent_given = file_exists(case_path(name, "sent"));
+    if (sent_given) begin
+      int total;
+      foreach (sent_mem[i])
+        sent_mem[i] = '1;
+      $readmemh(case_path(name, "sent"), sent_mem);
+      total = -1;
+      for (int i = 0; i <= MAX_RECORDS; i++) begin
+        int j;
+        if (&sent_mem[i]) begin
+          total = i;
+          break;
+        end
+        j = int'(sent_mem[i][1:0]);
+        if (sent_mem[i][7] || sent_mem[i][6:4] == 0)
+          fail($sformatf("%s sent: malformed line %0d", name, i + 1));
+        if (keep_mask[j]) begin
+          sent_of[j][sent_count[j]] = i;
+          sent_count[j]++;
+        end
+      end
+      if (total < 0)
+        fail($sformatf("%s sent: no sentinel", name));
+    end
+
     // Final color table, when the case gives one
     table_given = file_exists(case_path(name, "table"));
     if (table_given) begin
@@ -445,6 +486,7 @@ module opd_tb;
   // Figures
   int  latency_max         = -1;
   int  latency_count       = 0;
+  int  case_latency_max    = -1;
   int  cascade_latency_max = -1;
   int  beats_accepted [4];
   real beats_first_ns [4];
@@ -1060,6 +1102,8 @@ module opd_tb;
       if (k - case_base - int'(w5) > latency_max)
         latency_max = k - case_base - int'(w5);
     end
+    if (sent_given)
+      take_sent(j, k, seen);
 
     // Hit counts follow the OBSS decisions
     color = record_word(record, 0)[5:0];
@@ -1071,6 +1115,30 @@ module opd_tb;
     end
 
     queue_verdict_reads(j, record);
+  endfunction
+
+  // The verdict must give the class and format of the packet as sent, and is
+  // timed from the deciding symbol as sent, whatever timing the design found
+  function automatic void take_sent(int j, int k, logic [7:0] seen);
+    int line;
+    int end_cycle;
+    if (sent_next[j] >= sent_count[j])
+      fail($sformatf("subchannel %0d verdict %02h in cycle %0d has no packet as sent behind it",
+                     j, seen, k - case_base));
+    line      = sent_of[j][sent_next[j]];
+    end_cycle = sent_cycle(line);
+    if (seen[6:2] != sent_mem[line][6:2])
+      fail($sformatf("subchannel %0d packet %0d as sent (symbol end cycle %0d) is class %0d format %0d, the verdict in cycle %0d gives class %0d format %0d",
+                     j, sent_next[j], end_cycle, sent_mem[line][6:4], sent_mem[line][3:2],
+                     k - case_base, seen[6:4], seen[3:2]));
+    if (merge_since[j] >= 0 && merge_since[j] <= end_cycle + case_base) begin
+      latency_count++;
+      if (k - case_base - end_cycle > latency_max)
+        latency_max = k - case_base - end_cycle;
+      if (k - case_base - end_cycle > case_latency_max)
+        case_latency_max = k - case_base - end_cycle;
+    end
+    sent_next[j]++;
   endfunction
 
   // The merge feeds the east register, so the own bytes leave casc_out one
@@ -1142,6 +1210,13 @@ module opd_tb;
             k - case_base > int'(w5) + VERDICT_LIMIT)
           fail($sformatf("subchannel %0d verdict %0d not on casc_out %0d cycles after its symbol end (cycle %0d)",
                          j, record_next[j], VERDICT_LIMIT, w5));
+      end
+      if (held && sent_given && sent_next[j] < sent_count[j]) begin
+        int end_cycle;
+        end_cycle = sent_cycle(sent_of[j][sent_next[j]]);
+        if (merge_since[j] <= end_cycle + case_base && k - case_base > end_cycle + VERDICT_LIMIT)
+          fail($sformatf("subchannel %0d packet %0d as sent has no verdict on casc_out %0d cycles after its symbol end (cycle %0d)",
+                         j, sent_next[j], VERDICT_LIMIT, end_cycle));
       end
     end
 
@@ -1831,6 +1906,11 @@ module opd_tb;
                            record_word(record_of[j][record_next[j]], 1)[15:0]));
     end
     play_on = 1'b0;
+    if (sent_given)
+      for (int j = 0; j < 4; j++)
+        if (sent_next[j] < sent_count[j])
+          fail($sformatf("subchannel %0d: %0d of %0d packets as sent got a verdict", j, sent_next[j],
+                         sent_count[j]));
     check_register_read(REG_STATUS);
     check_register_read(REG_VALID_LO);
     check_register_read(REG_VALID_HI);
@@ -3191,6 +3271,164 @@ module opd_tb;
   endtask
 
   // ===========================================================================
+  // Runs judged as sent
+  // ===========================================================================
+
+  // Like the limits case, these count their sample indices from a main reset
+  task automatic run_sent(string name);
+    if (brought_up) begin
+      main_reset(24);
+      ring_idle();
+    end
+    case_latency_max = -1;
+    run_case(name, 1'b0);
+    $display("%s: largest verdict latency %0d cycles from the deciding symbol as sent", name,
+             case_latency_max);
+  endtask
+
+  // ===========================================================================
+  // EXTRA_SOFT run
+  // ===========================================================================
+
+  // Each SIGA1 and SIGA2 job writes its four EXTRA soft bits, so a read of
+  // EXTRA_SOFT1 or EXTRA_SOFT2 must return the value of the job before or of
+  // the new one, never a mixture. One read of each register is placed for
+  // every packet, at an offset from the beat with the last sample of its
+  // window (n_ref + 235 and n_ref + 315). The offsets first bisect the update
+  // within EXTRA_WINDOW cycles, then walk across it in EXTRA_STEP steps. A
+  // mixed read is listed and the run goes on, so that both registers are
+  // judged before it fails.
+  localparam int EXTRA_WINDOW = 400;
+  localparam int EXTRA_STEP   = 4;
+  localparam int EXTRA_BEFORE = 48;
+  localparam int EXTRA_SHOWN  = 4;
+
+  task automatic run_extra_soft();
+    int probe_record [$];
+    int probe_kind   [$];
+    int probe_anchor [$];
+    int order        [$];
+    int old_last     [2];
+    int new_first    [2];
+    int walk         [2];
+    int reads        [2];
+    int mixed_free   [2];
+    int mixed        [2];
+
+    if (brought_up) begin
+      main_reset(24);
+      ring_idle();
+    end
+    load_case("extra_soft", 4'hF);
+    bring_up();
+    for (int r = 0; r < record_total; r++)
+      for (int g = 0; g < 2; g++) begin
+        int j;
+        j = int'(record_word(r, 0)[25:24]);
+        probe_record.push_back(r);
+        probe_kind.push_back(g);
+        probe_anchor.push_back(sample_cycle(j, int'(record_word(r, 1)[15:0]) + 235 + 80 * g));
+      end
+    foreach (probe_record[p])
+      order.push_back(p);
+    order.sort() with (probe_anchor[item]);
+    start_case("extra_soft");
+
+    old_last   = '{0, 0};
+    new_first  = '{EXTRA_WINDOW, EXTRA_WINDOW};
+    walk       = '{-1, -1};
+    reads      = '{0, 0};
+    mixed_free = '{0, 0};
+    mixed      = '{0, 0};
+    foreach (order[n]) begin
+      int          p;
+      int          record;
+      int          g;
+      int          j;
+      int          index;
+      int          anchor;
+      int          offset;
+      int          target;
+      int          start;
+      logic [7:0]  address;
+      logic [19:0] old_value;
+      logic [19:0] new_value;
+      logic [19:0] seen;
+      logic [2:0]  status;
+      p       = order[n];
+      record  = probe_record[p];
+      g       = probe_kind[p];
+      anchor  = probe_anchor[p];
+      j       = int'(record_word(record, 0)[25:24]);
+      address = (g == 0 ? REG_EXTRA1 : REG_EXTRA2) + 8'(j);
+      index   = 0;
+      while (record_of[j][index] != record)
+        index++;
+      new_value = record_word(record, 3 + g)[19:0];
+      old_value = index > 0 ? record_word(record_of[j][index - 1], 3 + g)[19:0] : 20'd0;
+      if (anchor < 0 || clk_count - case_base > anchor - PROBE_LEAD)
+        continue;
+
+      // Offset
+      if (new_first[g] - old_last[g] > 1) begin
+        offset = (old_last[g] + new_first[g]) / 2;
+      end else begin
+        if (walk[g] < 0)
+          walk[g] = 0;
+        offset  = old_last[g] - EXTRA_BEFORE + EXTRA_STEP * walk[g];
+        walk[g] = offset + EXTRA_STEP > new_first[g] + EXTRA_BEFORE ? 0 : walk[g] + 1;
+      end
+
+      // Frame placement
+      while (clk_count - case_base < anchor - PROBE_LEAD)
+        @(posedge clk);
+      @(negedge clk);
+      target = case_base + anchor + offset;
+      start  = ring_count + 7 + RING_GAP + 8;
+      while (clk_cycle_at_ring_rise(start + REQUEST_RING_CYCLE) < target ||
+             !ring_rise_clear(start + REQUEST_RING_CYCLE))
+        start++;
+      case_base   = case_base + clk_cycle_at_ring_rise(start + REQUEST_RING_CYCLE) - target;
+      timed_frame = new_frame(0, {2'b00, CMD_REG_READ}, address, '0, USE_CAPTURE);
+      timed_cycle = start;
+      timed_armed = 1'b1;
+      wait_frame(int'(timed_frame.id));
+      status = frame_status[timed_frame.id];
+      seen   = frame_reply[timed_frame.id][19:0];
+      if (status != FRAME_DONE)
+        fail($sformatf("EXTRA_SOFT%0d read of subchannel %0d ended with status %0d", g + 1, j, status));
+      reads[g]++;
+
+      // Old or new, never a mixture
+      if (seen != old_value && seen != new_value) begin
+        if (mixed[g] < EXTRA_SHOWN)
+          $display("extra_soft: EXTRA_SOFT%0d of subchannel %0d reads %05h %0d cycles after the beat with the last sample of the SIGA%0d window, neither the previous job's %05h nor the new job's %05h",
+                   g + 1, j, seen, offset, g + 1, old_value, new_value);
+        mixed[g]++;
+        continue;
+      end
+      if (old_value == new_value)
+        continue;
+      mixed_free[g]++;
+      if (seen == old_value && offset > old_last[g] && offset < new_first[g])
+        old_last[g] = offset;
+      if (seen == new_value && offset < new_first[g] && offset > old_last[g])
+        new_first[g] = offset;
+    end
+    finish_case("extra_soft");
+
+    for (int g = 0; g < 2; g++)
+      $display("extra_soft: %0d EXTRA_SOFT%0d reads, %0d mixed, %0d between different values, old value until %0d cycles after the window, new from %0d",
+               reads[g], g + 1, mixed[g], mixed_free[g], old_last[g], new_first[g]);
+    for (int g = 0; g < 2; g++) begin
+      if (mixed[g] > 0)
+        fail($sformatf("%0d EXTRA_SOFT%0d reads held soft bits of two jobs", mixed[g], g + 1));
+      if (new_first[g] - old_last[g] > 1 || walk[g] < 0)
+        fail($sformatf("the EXTRA_SOFT%0d reads did not close in on the update and walk across it", g + 1));
+    end
+  endtask
+
+  // ===========================================================================
   // Runs
   // ===========================================================================
 
@@ -3230,6 +3468,12 @@ module opd_tb;
         "ring_frames":   run_ring_frames();
         "limits":        run_limits();
         "clock_stop":    run_clock_stop();
+        "line_rate":     run_sent("line_rate");
+        "min_spacing":   run_sent("min_spacing");
+        "late_alone":    run_sent("late_alone");
+        "late_four":     run_sent("late_four");
+        "lost_lsig":     run_sent("lost_lsig");
+        "extra_soft":    run_extra_soft();
         default:         fail($sformatf("no test named %s", test_name));
       endcase
       ring_idle();
