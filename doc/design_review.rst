@@ -49,7 +49,7 @@ Table 1 lists every finding with the test or run that covers it.
      - Three L-LTF jobs of 192 cycles ahead of the last signal job gave 902 cycles against 800.
      - high
      - Signal jobs before L-LTF passes, which yield between passes (specification 6.1, 11)
-     - Bench run ``latency``, and ``FIGURE verdict_latency_cycles`` as the maximum over all packets of every run
+     - Bench runs ``latency``, ``line_rate`` (four subchannels with one L-SIG at the same sample, also with a later job of a lower subchannel taken first) and ``min_spacing`` (the same at beats 40 cycles apart), and ``FIGURE verdict_latency_cycles`` as the maximum over the ``workload`` run's simulation, counted from the deciding symbol as sent: 622 cycles (run r21). The ``levels`` run misses the bound on one weak packet (README open items)
    * - R4
      - One instance in reset erased the other instances' cascade bytes, and after reset wrote its verdicts into segment 0.
      - high
@@ -129,7 +129,7 @@ Table 1 lists every finding with the test or run that covers it.
      - At 20 dB on a flat channel the half-maximum crossing puts n_ref 7 samples early to 11 late, so with 4 samples of early start a late estimate takes part of the next symbol into the window.
      - medium
      - Fixed. The cross terms of L-SIG with the second long training symbol bend the falling edge by an amount that L-SIG's content sets (-10 to +19 samples on a noise-free flat channel over every LENGTH), and a late estimate gave late and wrong verdicts. The LTF state now ends where the one-sample change of c64 leaves its plateau (specification 5.2), with n_ref one sample early when the edge is found at once.
-     - Timing sweep of the reference model over every LENGTH and four formats (run r21): -1 to +1 on a flat channel noise-free, at 30 and 20 dB; -1 to +3 on multipath channels noise-free and at 30 dB. Still open: at 20 dB on multipath 0.5% of estimates and at 15 dB on a flat channel 4% fall outside -2 to +3 (-16 to +15), where a late one can break the latency bound under full load. Bench runs of the late-timing cases check class and latency against the packets as sent
+     - Timing sweep of the reference model over every LENGTH and four formats (run r21): -1 to +1 on a flat channel noise-free, at 30 and 20 dB; -1 to +3 on multipath channels noise-free and at 30 dB. Still open: at 20 dB on multipath 0.5 to 0.7% of estimates and at 15 dB on a flat channel 4% fall outside -2 to +3 (-16 to +15), where a late one can break the latency bound under full load. Bench runs of the late-timing cases check class and latency against the packets as sent
    * - S9
      - Truncating samples to their top byte adds a -0.5 LSB offset that correlates at every lag, so quiet noise below about 250 RMS triggers a false detection about every 1000 samples at the reset MIN_POWER of 64.
      - low

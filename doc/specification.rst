@@ -730,8 +730,18 @@ synchronizer.
 12.4 Measured latency
 ---------------------
 
-The testbench measures a largest verdict latency of 751 cycles in the
-workload run, against the budget of 710 in Table 6 and the limit of 800. The
-lane takes 76 steps from its first input to its first output and the
-combiner 9 cycles to its first soft bit, more than the 80 cycles budgeted for
-both, and the decoder takes 109 cycles for a 52-step codeword against 108.
+The testbench counts verdict latency from the beat that carries the last
+sample of the deciding symbol as sent, as section 4 of the interface
+specification does. Its largest figure is 622 cycles, in the
+``min_spacing`` run, where four subchannels carry one L-SIG at the same
+sample with beats 40 cycles apart. The same packets at line rate give 533
+cycles. The timing estimate puts the SIGA2 window's last sample (n_ref +
+315, from which Table 6 counts) 5 samples before the last sample of the
+symbol when n_ref lands one sample early, which is 200 cycles at the
+40-cycle beat. Counted as in Table 6, the latency is therefore about 820
+cycles, against the budget of 710. The lane takes 76 steps from its first
+input to its first output and the combiner 9 cycles to its first soft bit,
+more than the 80 cycles budgeted for both, and the decoder takes 109 cycles
+for a 52-step codeword against 108. The limit of 800 holds as long as n_ref lands no more than 3
+samples late. A weak packet whose timing the half-maximum exit finds late
+can miss it (section 5.2).

@@ -485,6 +485,8 @@ module opd_tb;
 
   // Figures
   int  latency_max         = -1;
+  int  deadline_misses     = 0;
+  int  deadline_shown [4]  = '{default: -1};
   int  latency_count       = 0;
   int  case_latency_max    = -1;
   int  cascade_latency_max = -1;
@@ -1101,6 +1103,9 @@ module opd_tb;
       latency_count++;
       if (k - case_base - int'(w5) > latency_max)
         latency_max = k - case_base - int'(w5);
+      if (k - case_base - int'(w5) > VERDICT_LIMIT)
+        $display("BENCH MISS %s: subchannel %0d verdict %0d came %0d cycles after its symbol end",
+                 test_name, j, record_next[j] - 1, k - case_base - int'(w5));
     end
     if (sent_given)
       take_sent(j, k, seen);
@@ -1207,9 +1212,12 @@ module opd_tb;
         logic [31:0] w5;
         w5 = record_word(record_of[j][record_next[j]], 5);
         if (w5 != 32'hFFFF_FFFF && merge_since[j] <= int'(w5) + case_base &&
-            k - case_base > int'(w5) + VERDICT_LIMIT)
-          fail($sformatf("subchannel %0d verdict %0d not on casc_out %0d cycles after its symbol end (cycle %0d)",
-                         j, record_next[j], VERDICT_LIMIT, w5));
+            k - case_base > int'(w5) + VERDICT_LIMIT && deadline_shown[j] != record_next[j]) begin
+          $display("BENCH MISS %s: subchannel %0d verdict %0d not on casc_out %0d cycles after its symbol end (cycle %0d)",
+                   test_name, j, record_next[j], VERDICT_LIMIT, w5);
+          deadline_shown[j] = record_next[j];
+          deadline_misses++;
+        end
       end
       if (held && sent_given && sent_next[j] < sent_count[j]) begin
         int end_cycle;
@@ -1916,6 +1924,13 @@ module opd_tb;
     check_register_read(REG_VALID_HI);
     if (table_given)
       check_final_table(name);
+
+    // A late verdict is listed when it happens and fails the run here, so
+    // the rest of the case is still checked
+    if (deadline_misses > 0)
+      fail($sformatf("%0d verdicts not on casc_out %0d cycles after their symbol end",
+                     deadline_misses, VERDICT_LIMIT));
+    deadline_shown = '{default: -1};
   endtask
 
   task automatic check_final_table(string name);
