@@ -170,6 +170,11 @@ Table 1 lists every finding with the test or run that covers it.
      - high
      - A frame is one unbroken run of exactly seven valid bytes after an idle cycle; other runs are dropped, and the node samples valid in reset (interface 5.1)
      - Run ring_frames (runs of 1 to 14 bytes, resets ending in and cutting frames, a frame in the first cycle after a ring reset, read-back of every write)
+   * - T5
+     - EXTRA_SOFT1 and EXTRA_SOFT2 took each 5-bit field as its tone left the combiner, and the four tones leave tens of cycles apart, so a read during a SIGA job could return fields of two jobs.
+     - medium
+     - The four fields are collected and the register loads once, at the job's last combined output (interface 6)
+     - Run ``extra_soft`` (reads placed across every update of both registers, each equal to the old or the new job's value; 0 of 64 mixed in run r21, 56 of 64 before the change)
    * - P1
      - Padding every branch to a mean of 350 ps cannot give a largest insertion of 330 ps, since the latest flop of r05 sat 43 ps above the mean; SLVT clock cells save 40 to 50 ps over the trunk, and cloning helps only the gated branches.
      - high
