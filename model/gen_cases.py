@@ -741,6 +741,48 @@ def check_extra_soft(case, receiver):
     assert all(v.tx is not None for v in receiver.verdicts), "extra_soft: a verdict has no packet"
 
 
+# ==============================================================================
+# Edge exit
+# ==============================================================================
+
+EDGE_SUBCHANNEL = 2
+EDGE_PACKETS    = 8
+EDGE_RANGE      = (-11.0, -6.0)
+EDGE_PITCH      = 1100
+
+
+def case_edge_exit():
+    case = Case("edge_exit", 117, (EDGE_PACKETS * EDGE_PITCH + 600) / SAMPLES_PER_US,
+                f"HE SU, HE MU and EHT packets on subchannel {EDGE_SUBCHANNEL} alone, "
+                f"{-EDGE_RANGE[1]:.0f} to {-EDGE_RANGE[0]:.0f} dB under the nominal level, each "
+                "through its own three-path channel. The threshold M>>7 of the flat count then "
+                "lies between about 15 and 200, so a few tens of LSB in the sample-to-sample "
+                "change of c64 decide how the L-LTF state ends. The generator checks that a "
+                "change of 64 in the kept Q component of c64 moves the exit of some of the "
+                "packets.",
+                offsets=(6, 20, 34, 47))
+    for index in range(EDGE_PACKETS):
+        spec = case.random_spec(formats=(FORMAT_HE_SU, FORMAT_HE_MU, FORMAT_EHT),
+                                weights=(1, 1, 1), colors=(OWN_COLOR,) + OBSS_COLORS)
+        spec.data_symbols = 2
+        case.add(EDGE_SUBCHANNEL, spec, start=300 + index * EDGE_PITCH,
+                 level_db=float(case.rng.uniform(*EDGE_RANGE)))
+    return case
+
+
+def check_edge_exit(case):
+    """Some packets must leave the L-LTF state elsewhere when bit 6 of the kept
+    Q component of c64 is set."""
+    import edge_search
+
+    design = edge_search.trace(case, EDGE_SUBCHANNEL)
+    changed = edge_search.trace(case, EDGE_SUBCHANNEL, prev_q6=True)
+    moved = [exit for exit in design if exit[:2] not in [other[:2] for other in changed]]
+    print(f"edge_exit: exits {[exit[:2] for exit in design]}, moved by the kept Q bit 6 "
+          f"{[exit[:2] for exit in moved]}")
+    assert len(moved) >= 2, "edge_exit: fewer than two exits depend on the kept Q bit 6"
+
+
 def case_latency(deltas=None):
     case = Case("latency", 106, 195,
                 "Three groups of packets in which subchannels 0 to 2 find L-SIG at the same "
@@ -914,14 +956,15 @@ def reset_ring_case():
 
 CASES = ["workload", "formats", "cfo_noise", "latency", "tones", "acs", "reset_main",
          "reset_ring", "levels", "limits", "line_rate", "min_spacing", "late_alone", "late_four",
-         "lost_lsig", "extra_soft"]
+         "lost_lsig", "extra_soft", "edge_exit"]
 
 BUILDERS = {"workload": case_workload, "formats": case_formats, "cfo_noise": case_cfo_noise,
             "latency": latency_case, "tones": case_tones, "acs": case_acs,
             "reset_main": reset_main_case, "reset_ring": reset_ring_case,
             "levels": case_levels, "limits": case_limits, "line_rate": case_line_rate,
             "min_spacing": case_min_spacing, "late_alone": case_late_alone,
-            "late_four": case_late_four, "lost_lsig": case_lost_lsig, "extra_soft": case_extra_soft}
+            "late_four": case_late_four, "lost_lsig": case_lost_lsig, "extra_soft": case_extra_soft,
+            "edge_exit": case_edge_exit}
 
 
 def check_quiet(case, receiver):
@@ -947,6 +990,8 @@ def generate(name, directory):
         check_limits(case, receiver)
     if name == "extra_soft":
         check_extra_soft(case, receiver)
+    if name == "edge_exit":
+        check_edge_exit(case)
     write_expectations(receiver, prefix)
     if case.judge_sent:
         write_sent(case, prefix)

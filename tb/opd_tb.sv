@@ -3272,6 +3272,20 @@ module opd_tb;
   endtask
 
   // ===========================================================================
+  // Edge exit run
+  // ===========================================================================
+
+  // A main reset clears the ownership of casc_out that the run before left,
+  // which the deadline check would otherwise take for this case's
+  task automatic run_edge_exit();
+    if (brought_up) begin
+      main_reset(24);
+      ring_idle();
+    end
+    run_case("edge_exit", 1'b0);
+  endtask
+
+  // ===========================================================================
   // Runs judged as sent
   // ===========================================================================
 
@@ -3475,6 +3489,7 @@ module opd_tb;
         "late_four":     run_sent("late_four");
         "lost_lsig":     run_sent("lost_lsig");
         "extra_soft":    run_extra_soft();
+        "edge_exit":     run_edge_exit();
         default:         fail($sformatf("no test named %s", test_name));
       endcase
       ring_idle();
