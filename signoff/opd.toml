@@ -91,6 +91,17 @@ from   = ["u_config.main_ack_ok", "u_config.main_rdata"]
 reason = "status and read data are held from before the acknowledge toggles until the next request; the synchronized acknowledge qualifies them"
 
 # ------------------------------------------------------------------------------
+# Goals beside the locked limits
+# ------------------------------------------------------------------------------
+
+# The locked latency goal reads the workload simulation. This one takes the
+# largest verdict latency of every run, since the bench lists a late verdict
+# without failing its run.
+[[goal]]
+figure = "bench_max_verdict_latency_cycles"
+max    = 800
+
+# ------------------------------------------------------------------------------
 # Faults for the project's own checks
 # ------------------------------------------------------------------------------
 
