@@ -4,7 +4,19 @@
 # ==============================================================================
 
 source flow/eco_common.tcl
-read_db $::env(OBJECTS_DIR)/5_3_eco_repaired.odb
+
+# Each round that routes runs in a process of its own. A third round in one
+# process grew past the machine's 47 GB, so a round that leaves work writes
+# its database and state and ends with status 3, and the recipe starts the
+# next round from them.
+set resume_db    $::env(OBJECTS_DIR)/5_3_eco_resume.odb
+set resume_state $::env(OBJECTS_DIR)/5_3_eco_resume.state
+set resumed      [file exists $resume_state]
+if {$resumed} {
+    read_db $resume_db
+} else {
+    read_db $::env(OBJECTS_DIR)/5_3_eco_repaired.odb
+}
 eco_load_state $::env(OBJECTS_DIR)/5_3_eco_repair.state
 set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
@@ -60,9 +72,26 @@ proc destroy_wires {nets} {
 # width; the trunk's wider wires of the detailed route do not survive this
 # stage, and the sign-off extraction times the layout as it is.
 set rule_nets {}
-foreach net [signal_nets $block] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        lappend rule_nets [list $net [$net getNonDefaultRule]]
+if {$resumed} {
+    eco_load_state $resume_state
+    foreach pair $rule_net_names {
+        lassign $pair name rule_name
+        set rule [$block findNonDefaultRule $rule_name]
+        if {$rule eq "NULL"} {
+            set rule [[ord::get_db_tech] findNonDefaultRule $rule_name]
+        }
+        if {[$block findNet $name] eq "NULL" || $rule eq "NULL"} {
+            error "ECO: resumed state names net $name or rule $rule_name, not in the database"
+        }
+        lappend rule_nets [list [$block findNet $name] $rule]
+    }
+    puts "ECO: resumed at round $first_round, [llength $rule_nets] rule nets"
+} else {
+    set first_round 1
+    foreach net [signal_nets $block] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            lappend rule_nets [list $net [$net getNonDefaultRule]]
+        }
     }
 }
 proc set_route_rules {rule_nets} {
@@ -222,11 +251,28 @@ proc wire_shape {wire} {
     return [lsort $shape]
 }
 
-set access_nets {}
-set marker_nets {}
-set reworked_rule_nets {}
+if {!$resumed} {
+    set access_nets {}
+    set marker_nets {}
+    set reworked_rule_nets {}
+    set check_boxes_all {}
+}
 set check_report $::env(REPORTS_DIR)/5_3_eco_check_drc.rpt
-set check_boxes_all {}
+
+# Hand the loop to a new process before the next round
+proc resume_later {next_round} {
+    global block rule_nets resume_db resume_state
+    set ::first_round $next_round
+    set ::rule_net_names [lmap pair $rule_nets {
+        list [[lindex $pair 0] getName] [[lindex $pair 1] getName]
+    }]
+    write_db $resume_db
+    eco_save_state $resume_state {
+        first_round rule_net_names access_nets marker_nets reworked_rule_nets check_boxes_all
+    }
+    puts "ECO: round [expr {$next_round - 1}] ends this process, round $next_round starts from $resume_db"
+    exit 3
+}
 # Markers that check_drc finds in the boxes of a round's nets, as its report text
 proc check_markers {boxes report} {
     set markers ""
@@ -251,7 +297,7 @@ proc check_markers {boxes report} {
 # had touched (134 of them Lef58EolKeepOut). Each round therefore runs
 # check_drc in its boxes before the route as well, and only markers that
 # were not there before count as the round's.
-for {set round 1} {1} {incr round} {
+for {set round $first_round} {1} {incr round} {
     set round_nets [nets_without_wire $block]
     set rules_off [set_route_rules $rule_nets]
     set boxes [check_boxes $block $round_nets]
@@ -291,7 +337,7 @@ for {set round 1} {1} {incr round} {
                 puts "ECO round $round: DRT-1231 on $pin, net [[$iterm getNet] getName] routed again"
             }
             destroy_wires $nets
-            continue
+            resume_later [expr {$round + 1}]
         }
         set route_violations [detailed_route_num_drvs]
     }
@@ -332,6 +378,7 @@ for {set round 1} {1} {incr round} {
         break
     }
     destroy_wires $nets
+    resume_later [expr {$round + 1}]
 }
 set route_rounds $round
 set reworked_left [lmap net $reworked {$net getName}]
@@ -404,6 +451,7 @@ set still_unrouted [unrouted_nets $block]
 # ------------------------------------------------------------------------------
 
 write_db $::env(OBJECTS_DIR)/5_3_eco_routed.odb
+file delete $resume_db $resume_state
 eco_save_state $::env(OBJECTS_DIR)/5_3_eco_route.state {
     access_nets marker_nets reworked_rule_nets reworked_left route_rounds route_violations check_violations new_markers unreached
     still_unrouted

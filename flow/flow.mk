@@ -162,8 +162,11 @@ $(OBJECTS_DIR)/5_3_eco_repaired.odb: $(BUILD_DIR)/5_2_route.odb $(STAMPS_DIR)/5_
 
 INPUTS_5_3_eco   = flow/eco_route.tcl flow/eco_report.tcl flow/eco_common.tcl flow/corners.tcl flow/report_timing.tcl
 SECTIONS_5_3_eco = "Timing ECO" "Detailed routing"
+# The route runs a process a round: status 3 asks for the next round
 $(BUILD_DIR)/5_3_eco.odb: $(OBJECTS_DIR)/5_3_eco_repaired.odb $(STAMPS_DIR)/5_3_eco.sha
-	$(call stage,5_3_eco,$(OPENROAD_RUN) flow/eco_route.tcl && $(OPENROAD_RUN) flow/eco_report.tcl)
+	$(call stage,5_3_eco,rm -f $(OBJECTS_DIR)/5_3_eco_resume.odb $(OBJECTS_DIR)/5_3_eco_resume.state && \
+	    { status=3; while [ $$status -eq 3 ]; do $(OPENROAD_RUN) flow/eco_route.tcl; status=$$?; done; \
+	      [ $$status -eq 0 ]; } && $(OPENROAD_RUN) flow/eco_report.tcl)
 
 # ------------------------------------------------------------------------------
 # Fill and GDS
