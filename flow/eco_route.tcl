@@ -174,8 +174,11 @@ proc check_boxes {block nets} {
 # and left it in two pieces: a 29 um M5 segment was gone, and the hold at
 # the color table's SRAM pins fell from +8.3 to -9.6 ps. The shapes of
 # every such net are therefore kept ahead of each round and compared
-# afterwards; a net whose shapes changed loses its wires and is routed
-# again, with the rules off, in the next round. Shapes are compared as merged
+# afterwards, and a reshaped net is listed. It is not routed again: in r21
+# the reshaped net was the trunk net clock_trunk_1_net, and a round that
+# routed it again spanned the die and ran out of memory twice (49 GB). The
+# pin check below and the ECO's extraction fail the stage on a net left in
+# pieces. Shapes are compared as merged
 # intervals on each layer and track, with the via places, since
 # the router's rewrite changes the order and the width records of the paths
 # but not their shapes (r19: 1 of the 250 nets differs so, the others are
@@ -359,14 +362,14 @@ for {set round $first_round} {1} {incr round} {
         $round $route_violations $check_violations [llength $boxes] [llength $new_markers]]
     puts [format "ECO round %d: %d nets with a rule that kept their wires were reshaped by the router: %s" \
         $round [llength $reworked] [lmap net $reworked {$net getName}]]
-    if {(![llength $new_markers] && ![llength $reworked]) || $round >= $::env(ECO_ROUTE_ROUNDS)} {
-        break
-    }
-
-    set nets $reworked
     foreach net $reworked {
         lappend reworked_rule_nets [$net getName]
     }
+    if {![llength $new_markers] || $round >= $::env(ECO_ROUTE_ROUNDS)} {
+        break
+    }
+
+    set nets {}
     foreach {source name} [regexp -all -inline {net:(\S+)} [join [lmap marker $new_markers {lindex $marker 2}]]] {
         set net [$block findNet $name]
         if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
