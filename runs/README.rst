@@ -37,6 +37,7 @@ cell area without macros.
    r18    3ebf4ac   route, ECO   n/a       n/a       n/a      0         n/a       15,506      ``r18_rebuild``
    r19    b4b594c   GDS, signoff +5.9      0.0       +4.2     0         7 / pass  15,506      ``r19_rebuild``
    r20    cb03df4   release      +6.1      0.0       +4.7     0         0 / pass  15,506      ``r20_rebuild``
+   r21    449dfda   ECO, stop    +3.0      0.0       +3.9     0         1 / n/a   16,278      ``r21_detector``
    ====== ========= ============ ========= ========= ======== ========= ========= =========== =====================
 
 Note 1: r01 placed an intermediate RTL between commits c9753da and 172404b
@@ -103,3 +104,10 @@ run was started by hand with the recipe's command, since the recipe had
 been given ``--release --record`` together, which signoff refuses (record
 ``r20_rebuild``). It gave SIGNOFF PASS, and all eleven project checks
 passed on the same build. It is release 1.1.
+
+Note 12: r21 lays out the changed RTL of commit 449dfda (detector timing
+at the edge of L-SIG, EXTRA_SOFT loaded once per job) from an empty build
+folder. Its figures are those of global routing, and its DRC column gives
+the detailed route's last count. The ECO route ran out of memory in its
+third round twice (commits 449dfda and 97308cc), routing again a reshaped
+trunk net; commit 15de6b8 keeps such a net (record ``r21_detector``).

@@ -19,45 +19,53 @@ routed-picture`: M3 to M7 in colour, SRAM macros in dark grey.*
 ## Status
 
 **Release 1.1 is commit `cb03df4`**, signed off at level `opd` in run
-r20: a rebuild from an empty build folder in a clean clone of commit
-`cb03df4` (`make grt`, then `make signoff`), and the sign-off run with
-`--release` beside the locked limits, gave **SIGNOFF PASS**, 30 checks
-passed (the record among them, against `runs/signoff.csv`), 4 not
-applicable (frozen, antenna, rebuilt, levels), and all eleven project
-checks passed on the same build (record `runs/r20_rebuild/record.rst`,
-excerpts `signoff.txt` and `project_checks.txt` beside it). Setup at SS
-+6.1 ps, hold at FF +4.7 ps and at TT +14.2 ps in both modes, no pin over
-the slew or capacitance limits, no routing violation, short or open, LVS,
-DRC and equivalence pass, static drop 0.36% of VDD and 0.39% of VSS at the
-color table, 82.15 mW at TT. Nothing is open in `signoff/pending`. The
-whole run took 4 h 2 min from the empty folder to the verdict. One step
-was done by hand: `make signoff` had been given `SIGNOFF_FLAGS="--release
---record"`, which the sign-off command refuses (a record is written in a
-run of its own), so the sign-off run was started by hand with the
-recipe's command and `--release` alone, on the same build and checkout;
-the project checks are those that `make signoff` ran. `make signoff
-SIGNOFF_FLAGS=--release`, run once more in the same checkout on the
-finished build, rebuilt nothing and gave SIGNOFF PASS again with the same
-figures, all eleven project checks passing and make ending with status 0
-(`runs/r20_rebuild/signoff_make.txt`). Later commits
-change only records, documents and a comment in the Makefile. Release 1.0 (commit `3ebf4ac`, run
-r17) was signed off on a build whose stages came from several commits
-(runs r16 and r17); r20 is the first release built whole at one commit
-from an empty build folder.
+r20 (SIGNOFF PASS, record `runs/r20_rebuild/record.rst`). Its RTL has two
+faults that later commits repair, so release 1.1 is the last signed-off
+layout, but not of the current RTL.
 
-What r20 closed: r18 lost the ECO stage's detailed route to memory, and
-the ECO now runs in three processes (repair, route without timing data,
-timing; route 40 GB in r19). r19's first attempts showed two faults of the
-ECO route, each fixed: the router left a tree net in two pieces (the stage
-now fails on any net whose extracted network splits its pins, and routes
-again any rule net whose shapes change), and check_drc markers already in
-the detailed route counted as the round's. r19's sign-off then failed on 7
-M5 spacing markers on `clock_tap_0_net`, the one tree net that the ECO had
-routed again with its rule: its 0.12 um M5 wire stood 24 nm from a signal
-wire and 66 nm from a VSS strap, spaced for a default-width wire, and
-neither the router's count nor check_drc saw them. The ECO now routes
-every net with the tree rules off (commit `cb03df4`), and r20's routing
-check passed.
+**The current RTL (commit `449dfda` and later) is not yet laid out to
+sign-off.** Commit `449dfda` changes the detector and the combiner:
+
+- The LTF timing estimate no longer follows L-SIG's content. The detector
+  ends its LTF state where the one-sample change of c64 leaves its plateau
+  (Skagway-OPD design specification, section 5.2), in place of the
+  half-maximum crossing of the falling edge, which landed 12 samples early
+  to 21 late on a noise-free flat channel depending on LENGTH, and gave
+  late and wrong verdicts (an HE MU packet of LENGTH 2144 took 1173 cycles
+  after HE-SIG-A2; an own-color HE SU packet of LENGTH 3421 gave
+  SIG_ERROR). The reference model's sweep over every LENGTH and four
+  formats now gives -1 to +1 samples on a flat channel noise-free, at 30
+  and at 20 dB, and -1 to +3 on multipath channels noise-free and at 30 dB
+  (record `runs/r21_detector/record.rst`).
+- EXTRA_SOFT1 and EXTRA_SOFT2 load once per job, so a read never returns
+  soft bits of two jobs (56 of 64 timed reads were mixed before, 0 after).
+
+The bench judges every verdict of the new cases against the packet as
+sent, and counts latency from the last sample of the deciding symbol as
+sent (Skagway-OPD interface specification, section 4). On the current RTL
+every run passes, with coverage at 99.86% of lines and 99.68% of branches
+and 27 of 30 mutants and 16 of 20 in control logic caught; the locked
+latency goal reads 622 cycles (four subchannels with one L-SIG at beats 40
+cycles apart). **Open in `signoff/pending`:** the goal on the largest
+latency of every run reads 852 cycles against 800, on one verdict of the
+`levels` run, a LEGACY verdict for an HE MU packet 22 dB under the nominal
+level whose plateau is not seen, so the half-maximum exit finds its timing
+14 samples late. The same verdict took as long on release 1.1's RTL.
+
+Layout of the current RTL, run r21 (record `runs/r21_detector/record.rst`,
+section 3): synthesis to detailed routing of commit `449dfda` from an empty
+build folder met setup at global routing (+3.0 ps, hold +3.9 ps, no
+overflow), and the detailed route ended with one M5 spacing marker between
+a VSS strap and the trunk net `clock_tap_2_net`, which the ECO stage takes
+up. The ECO route then ran out of memory in its third round, twice: once
+in one process with its rounds (commit `449dfda`), and once with each round
+in a process of its own (commit `97308cc`), both times at 49 GB while
+routing again `clock_trunk_1_net`, a trunk net that the router had
+reshaped in round 2 and whose region spans the die. Commit `15de6b8` lists
+a reshaped net and keeps it, with the stage's pin check and extraction
+still failing it on a net left in pieces; it is not yet run. The next step
+is that stage from the repaired database (`make final views`, then `make
+signoff`), which the flow rebuilds from the committed files.
 
 **Open: the trunk's rule widths do not reach the final layout.** The
 router writes every rule net that keeps its wires in the ECO route back
@@ -82,16 +90,20 @@ count from that pick; on the tree database the cascade inputs had 27 to
 (record `r17_cascade`, section 1). Reading the SDC after the parasitics
 changes every stage from the tree on.
 
-Open under the RTL freeze, with no sign-off limit broken: the design
-review's findings S8 (the LTF timing estimate lands 7 samples early to 11
-late at 20 dB), S9 (a -0.5 LSB truncation offset that lets quiet noise
+Open in the design, with no limit of release 1.1 broken: the design
+review's findings S9 (a -0.5 LSB truncation offset that lets quiet noise
 below about 250 RMS trigger false detections at the reset `MIN_POWER`) and
 S10 (below 6 dB the LTF search can lock onto the short training field),
-each with its planned fix in the Skagway-OPD plan review; and the verdict
-latency of 751 cycles, within the 800-cycle limit but above the 710 cycles
-budgeted in Table 6 of the Skagway-OPD design specification (section 12.4
-gives the cause: the FFT lane, the combiner and the decoder take longer
-than budgeted).
+each with its planned fix in the Skagway-OPD plan review. The timing
+estimate of the current RTL still strays where noise or the channel hides
+the plateau of c64: at 20 dB on multipath channels 0.5 to 0.7% of the
+LENGTH values, and at 15 dB on a flat channel about 4%, land outside -2 to
++3 samples (-16 to +15 at worst, reference model), and there a late
+estimate can break the 800-cycle bound under full load (finding S8). The
+latency from the SIGA2 window's last sample is about 820 cycles against
+the 710 budgeted in Table 6 of the Skagway-OPD design specification
+(section 12.4 gives the cause); the bound from the symbol as sent holds
+because the window ends 5 samples before the symbol.
 
 A whole rebuild took, in r20, 39 min to global routing, 46 min of
 detailed routing, 15 min of ECO repair and 41 min of its route and timing
@@ -121,31 +133,37 @@ Changes since r04, each judged at placement or global routing:
 - The hand-off views carry late and early libraries, per-mode SDC and pin
   checks, and agree with flat timing within 1 ps (r10: 0.72 ps routed).
 
-RTL freeze: the RTL is frozen at commit `18c9fdc`. The outline of **186.624
+RTL freeze: the RTL was frozen at commit `18c9fdc`, and commit `449dfda`
+changes it for the two faults above. The outline of **186.624
 x 233.280 um (43,535.6 um2, core 43,309.2 um2)** was set from its first
 synthesis (111,295 cells, 53% utilization with every flop at its scan-flop
 size, height 1.25 times the width) and is fixed in `flow/settings.mk`
-(`DIE_OUTLINE_UM`) and the locked limits. The current synthesis of the same
-RTL has 113,059 cells (run r16). An RTL change needs a reason from a
-report, a review finding or a failing test.
+(`DIE_OUTLINE_UM`) and the locked limits. Release 1.1's RTL synthesizes to
+113,059 cells (run r16), the current RTL to 118,938 with 15,679 flops (run r21,
+58.05% utilization at global routing). An RTL change needs a reason from a report, a review
+finding or a failing test.
 
 The targets are given in the following table with the measured results.
-Unless a row says otherwise, the figures are those of run r20 (release
-1.1): the sign-off run with `--release` on the rebuild of a clean clone of
-commit `cb03df4` from an empty build folder, and the project checks of
-that build (`make signoff`). The figures after the tree
+The first rows, down to the path-metric bound, are those of the current
+RTL (run r21, commits `449dfda` to `a61d1e0`, the sign-off command with
+`--only lock,design,bench,mutants,coverage,goals`). Unless a row says
+otherwise, the others are those of run r20 (release 1.1, RTL before
+`449dfda`): the sign-off run with `--release` on the rebuild of a clean
+clone of commit `cb03df4` from an empty build folder, and the project
+checks of that build (`make signoff`). The figures after the tree
 are estimates with estimated parasitics; r13 (commit `8ed752a`) and r10
 (commit `662c8c6`) are earlier layouts, and r04 an older netlist (commit
 `8f8d427`). The run records give the commit of each figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench runs (RTL) | all pass | 12 of 12 runs pass | sign-off run r20, CI |
-| Verdict latency | at most 800 cycles | 751 cycles | bench run `workload` |
+| Bench runs (RTL) | all pass | 12 of 12 runs pass (17 cases) | r21, CI |
+| Verdict latency, workload simulation | at most 800 cycles | 622 cycles (533 at line rate) | bench runs `workload` to `lost_lsig` |
+| Verdict latency, every run | at most 800 cycles | **852 cycles, open** (one weak packet of `levels`) | r21 |
 | Cascade in to out | at most 3 cycles | 2 cycles | bench run `workload` |
 | Sample rate at line rate | at least 80 Msps | 80.02 Msps | bench run `workload` |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 control (survivors argued equivalent in `tb/README.rst`) | sign-off run r20 |
-| Coverage of the RTL | 90% of lines and branches | 99.86% lines, 99.68% branches (2 lines unreachable) | sign-off run r20 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control (survivors argued equivalent in `tb/README.rst`) | r21 |
+| Coverage of the RTL | 90% of lines and branches | 99.86% lines, 99.68% branches (2 lines unreachable) | r21 |
 | Path-metric bound | at most 63 | 60 | `make bound` |
 | Outputs known after reset (Icarus, four-state) | none unknown | none unknown | project check r20 |
 | Scan shift through every chain | all eight chains | 8 of 8 on the final netlist | project check r20 |
@@ -176,7 +194,8 @@ Coverage gaps that remain are listed with their reasons in `tb/README.rst`,
 with the mutants that no test at the ports can tell apart.
 
 Every open item and its reason is in this section, in `signoff/pending`
-(empty at release 1.1) and in the run records under `runs/`. The checks
+(empty at release 1.1, one goal row now) and in the run records under
+`runs/`. The checks
 that CI runs all pass.
 
 ## Building and testing
