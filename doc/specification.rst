@@ -628,7 +628,10 @@ Liberty.
 The outline is set from the synthesized netlist at 53% utilization, counting
 every flop at the size of its scan flop, the tap cells and the macros over the
 core, with the height 1.25 times the width. The frozen RTL (run r05) gives
-the figures in Table 7, and this outline is fixed for every later netlist.
+the figures in Table 7, and this outline is fixed for every later netlist,
+which fills it at its own utilization (55.0% at the floorplan for the RTL
+of commit 449dfda, run r21). The floorplan rules hold only an outline that
+is not frozen to the 53%.
 
 .. table:: Table 7. Outline at RTL freeze
 

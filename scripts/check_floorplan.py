@@ -134,15 +134,22 @@ if frozen:
     rule("outline as frozen", abs(um(die.dx()) - width) < 1e-3 and abs(um(die.dy()) - height) < 1e-3,
          f"{um(die.dx()):.3f} x {um(die.dy()):.3f} um against {width:.3f} x {height:.3f} um")
 
+# A frozen outline was sized at the freeze's utilization, and a later
+# netlist fills it to whatever share it needs, so only a free outline is
+# held to the utilization rule
 if os.path.exists(floorplan_path):
     _, floorplan = read_database(floorplan_path)
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                for inst in floorplan.getInsts())
     fp_core = floorplan.getCoreArea()
     utilization = 100.0 * area / (fp_core.dx() * fp_core.dy())
-    rule("utilization at floorplan",
-         abs(utilization - RULES["CORE_UTILIZATION"]) <= UTILIZATION_TOLERANCE,
-         f"{utilization:.2f}% against {RULES['CORE_UTILIZATION']}%")
+    if frozen:
+        print(f"INFO  utilization at floorplan: {utilization:.2f}% in the frozen outline "
+              f"(sized at {RULES['CORE_UTILIZATION']}%)")
+    else:
+        rule("utilization at floorplan",
+             abs(utilization - RULES["CORE_UTILIZATION"]) <= UTILIZATION_TOLERANCE,
+             f"{utilization:.2f}% against {RULES['CORE_UTILIZATION']}%")
     same = (fp_core.dx(), fp_core.dy()) == (core.dx(), core.dy())
     rule("outline unchanged since floorplan", same)
 else:

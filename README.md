@@ -50,7 +50,7 @@ cycles apart). **Open in `signoff/pending`:** the goal on the largest
 latency of every run reads 852 cycles against 800, on one verdict of the
 `levels` run, a LEGACY verdict for an HE MU packet 22 dB under the nominal
 level whose plateau is not seen, so the half-maximum exit finds its timing
-14 samples late. The same verdict took as long on release 1.1's RTL.
+14 samples late. The same verdict misses the bound on release 1.1's RTL too.
 
 Layout of the current RTL, run r21 (record `runs/r21_detector/record.rst`,
 section 3): synthesis to detailed routing of commit `449dfda` from an empty
