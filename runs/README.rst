@@ -110,4 +110,6 @@ at the edge of L-SIG, EXTRA_SOFT loaded once per job) from an empty build
 folder. Its figures are those of global routing, and its DRC column gives
 the detailed route's last count. The ECO route ran out of memory in its
 third round twice (commits 449dfda and 97308cc), routing again a reshaped
-trunk net; commit 15de6b8 keeps such a net (record ``r21_detector``).
+trunk net; commit 15de6b8 keeps such a net, and its run was stopped in
+round 2 by the memory that a CI run beside it took (record
+``r21_detector``).

@@ -6,11 +6,11 @@
 r21 L-SIG edge timing, EXTRA_SOFT loaded once per job, a new layout
 ==================================================================================
 
-r21 lays out commit 449dfda, which changes two modules of the RTL, from an
-empty build folder in a clean clone (``make signoff`` with its sign-off
-call replaced, section 4). The bench, the documents and the sign-off
-configuration that judge it come from later commits, which change no RTL
-and no flow input.
+r21 tests and lays out commit 449dfda, which changes two modules of the
+RTL. The layout ran from an empty build folder in a clean clone and
+stopped in the ECO stage (section 3), so no sign-off run was made. The
+bench, the documents and the sign-off configuration come from later
+commits, which change no RTL.
 
 1 The faults and the change
 ===========================
@@ -94,7 +94,11 @@ it, open in ``signoff/pending``.
 ``signoff run --only lock,design,bench,mutants,coverage,goals`` on commit
 a61d1e0: bench 16 of 16, coverage 99.86% of lines and 99.68% of branches,
 mutants 27 of 30 and 16 of 20 in control logic, the goal open at 852
-cycles, the workload simulation's latency figure 622 cycles.
+cycles, the workload simulation's latency figure 622 cycles. CI
+(``.ci/run``, clean clone of 1898ef3, empty HOME) passed, 4 of 4, in
+13.9 min. Its first run, on 15de6b8, failed the floorplan rule that held
+the frozen outline to 53% utilization (55.00%), which that commit's
+successor, 1898ef3, confines to an outline that is not frozen.
 
 3 Layout of commit 449dfda
 ==========================
@@ -138,11 +142,17 @@ The ECO route then failed three ways before the stop of this session:
   it: routing the trunk net again opens a region that spans the die.
 - Commit 15de6b8 lists a reshaped net and keeps it, and runs another
   round only for new check_drc markers. The ECO report's extraction and
-  pin check still fail the stage on a net left in pieces. Its run started
-  at the end of the session; see section 4.
+  pin check still fail the stage on a net left in pieces. Its run
+  repeated round 1 exactly (DRT-1231 on the same pin) and was killed by the
+  kernel in round 2 at 42.7 GB, while a CI run beside it held the rest of
+  the memory. Round 3 was not reached.
 
 4 What stays open
 =================
+
+The next step is the ECO stage of commit 15de6b8 from the repaired
+database with nothing beside it, then the cascade, final and view stages
+and the sign-off run with ``--record`` (the figures move with the RTL).
 
 The current RTL has no layout signed off. Release 1.1 (commit cb03df4)
 stays the last signed-off layout, of the RTL before 449dfda. The latency

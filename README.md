@@ -63,7 +63,9 @@ in a process of its own (commit `97308cc`), both times at 49 GB while
 routing again `clock_trunk_1_net`, a trunk net that the router had
 reshaped in round 2 and whose region spans the die. Commit `15de6b8` lists
 a reshaped net and keeps it, with the stage's pin check and extraction
-still failing it on a net left in pieces; it is not yet run. The next step
+still failing it on a net left in pieces. Its run repeated round 1 and
+was killed in round 2, when the CI run beside it took the free memory, so
+it has not yet reached round 3. The next step
 is that stage from the repaired database (`make final views`, then `make
 signoff`), which the flow rebuilds from the committed files.
 
@@ -213,9 +215,11 @@ It runs the path-metric bound, the four-state reset check and `signoff run
 signoff/opd.toml --only lock,design,bench,mutants,coverage` (8 cores) side by
 side with the flow through global placement and its checks (6 threads), and
 then `signoff run --early` on the placed database and the floorplan rule
-script side by side. It took 10.2 minutes (4 passed) on a clean clone of
-commit `335b77e` with an empty HOME, against an aim of 20, most of it the
-synthesis and the mutants.
+script side by side. It took 13.9 minutes (4 passed) on a clean clone of
+commit `1898ef3` with an empty HOME, against an aim of 20, most of it the
+synthesis and the mutants, on a machine that was also running a layout
+stage. The goal on the largest latency of every run is not among the
+checks that CI runs; it is open in `signoff/pending`.
 
 Other targets:
 
