@@ -127,7 +127,7 @@ the ECO repair took up as an input marker (that net's wires routed
 again). The repair (1,096 s) changed 12 cells, swapped 338 in place and
 left 22 nets to route.
 
-The ECO route then failed three ways before the stop of this session:
+The ECO route then stopped three times without a routed database:
 
 - Commit 449dfda, rounds in one process. Round 1 stopped on DRT-1231 (no
   access point on the SE pin of ``due_level[0]`` of detector 0), so that
