@@ -259,6 +259,125 @@ if {!$resumed} {
     set marker_nets {}
     set reworked_rule_nets {}
     set check_boxes_all {}
+    set last_new_markers {}
+    set mirrored_cells {}
+    set extra_rounds 0
+}
+
+# A marker that a round leaves again at the same place between the same
+# nets, after those nets were routed again, is one the router does not see:
+# in r21 two Corner Spacing markers on M4, between the via stacks of
+# net8007 and _098128_ above the input pin of the repair buffer wire8014,
+# came back in rounds 2, 3 and 4 with the router's own count at 0, since
+# the router routes the same nets on the same guides alike every time. The
+# cell whose pin lies nearest such a marker is then mirrored about its
+# vertical axis in place (the site and the kit's cells are symmetric in
+# Y): its footprint stays, its pins move, and every net on it is routed
+# again in one more round. A cell is taken only if it is PLACED, of class
+# CORE, on no clock net or net with a rule, and if each of its pins still
+# meets a guide of its net on the pin's layer after the mirror.
+proc marker_center {marker} {
+    set box [lindex $marker 1]
+    if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $box -> x0 y0 x1 y1]} {
+        error "ECO: cannot read the marker box '$box'"
+    }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {round(($x0 + $x1) / 2.0 * $units)}] [expr {round(($y0 + $y1) / 2.0 * $units)}]]
+}
+
+proc box_distance {box x y} {
+    set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+    return [expr {hypot($dx, $dy)}]
+}
+
+proc mirror_ok {inst rule_net_list} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        return 0
+    }
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || ![$master getSymmetryY]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK" || [$net getName] in $rule_net_list} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc pins_meet_guides {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set met 0
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer box
+            foreach guide [$net getGuides] {
+                set g [$guide getBox]
+                if {[[$guide getLayer] getName] eq [$layer getName]
+                    && [$box xMin] < [$g xMax] && [$box xMax] > [$g xMin]
+                    && [$box yMin] < [$g yMax] && [$box yMax] > [$g yMin]} {
+                    set met 1
+                    break
+                }
+            }
+            if {$met} {
+                break
+            }
+        }
+        if {!$met} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Mirrors the nearest fit cell of a repeated marker and returns it, or NULL
+proc mirror_for_marker {block marker rule_net_list} {
+    lassign [marker_center $marker] x y
+    set candidates {}
+    foreach {source name} [regexp -all -inline {net:(\S+)} [lindex $marker 2]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            lappend candidates [list [box_distance [$iterm getBBox] $x $y] [$iterm getInst]]
+        }
+    }
+    set flip {R0 MY MY R0 MX R180 R180 MX}
+    foreach pair [lsort -real -index 0 $candidates] {
+        set inst [lindex $pair 1]
+        if {![mirror_ok $inst $rule_net_list]} {
+            continue
+        }
+        set orient [$inst getOrient]
+        if {![dict exists $flip $orient]} {
+            continue
+        }
+        set before [$inst getBBox]
+        set box_before [list [$before xMin] [$before yMin] [$before xMax] [$before yMax]]
+        set location [$inst getLocation]
+        $inst setOrient [dict get $flip $orient]
+        $inst setLocation {*}$location
+        set after [$inst getBBox]
+        if {[list [$after xMin] [$after yMin] [$after xMax] [$after yMax]] ne $box_before
+            || ![pins_meet_guides $inst]} {
+            $inst setOrient $orient
+            $inst setLocation {*}$location
+            continue
+        }
+        return $inst
+    }
+    return NULL
 }
 set check_report $::env(REPORTS_DIR)/5_3_eco_check_drc.rpt
 
@@ -272,6 +391,7 @@ proc resume_later {next_round} {
     write_db $resume_db
     eco_save_state $resume_state {
         first_round rule_net_names access_nets marker_nets reworked_rule_nets check_boxes_all
+        last_new_markers mirrored_cells extra_rounds
     }
     puts "ECO: round [expr {$next_round - 1}] ends this process, round $next_round starts from $resume_db"
     exit 3
@@ -326,7 +446,7 @@ for {set round $first_round} {1} {incr round} {
 
         if {$failed} {
             set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-            if {$pins eq "" || $round >= $::env(ECO_ROUTE_ROUNDS)} {
+            if {$pins eq "" || $round >= $::env(ECO_ROUTE_ROUNDS) + $extra_rounds} {
                 error "ECO route round $round stopped: $message"
             }
             set nets {}
@@ -365,7 +485,31 @@ for {set round $first_round} {1} {incr round} {
     foreach net $reworked {
         lappend reworked_rule_nets [$net getName]
     }
-    if {![llength $new_markers] || $round >= $::env(ECO_ROUTE_ROUNDS)} {
+    set repeated [lmap marker $new_markers {
+        expr {$marker in $last_new_markers ? $marker : [continue]}
+    }]
+    set last_new_markers $new_markers
+    set mirrored {}
+    if {[llength $new_markers] && $extra_rounds < $::env(ECO_ROUTE_ROUNDS)} {
+        set rule_net_list [lmap pair $rule_nets {[lindex $pair 0] getName}]
+        foreach marker $repeated {
+            set inst [mirror_for_marker $block $marker $rule_net_list]
+            if {$inst eq "NULL"} {
+                puts "ECO round $round: marker repeated, no cell to mirror: $marker"
+                continue
+            }
+            if {$inst ni $mirrored} {
+                lappend mirrored $inst
+                lappend mirrored_cells [$inst getName]
+                puts "ECO round $round: marker repeated, [$inst getName] ([[$inst getMaster] getName]) mirrored to [$inst getOrient]: $marker"
+            }
+        }
+        if {[llength $mirrored]} {
+            incr extra_rounds
+            check_placement -verbose
+        }
+    }
+    if {![llength $new_markers] || $round >= $::env(ECO_ROUTE_ROUNDS) + $extra_rounds} {
         break
     }
 
@@ -375,6 +519,15 @@ for {set round $first_round} {1} {incr round} {
         if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
             lappend nets $net
             lappend marker_nets $name
+        }
+    }
+    foreach inst $mirrored {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+                lappend nets $net
+                lappend marker_nets [$net getName]
+            }
         }
     }
     if {$nets eq ""} {
@@ -457,5 +610,6 @@ write_db $::env(OBJECTS_DIR)/5_3_eco_routed.odb
 file delete $resume_db $resume_state
 eco_save_state $::env(OBJECTS_DIR)/5_3_eco_route.state {
     access_nets marker_nets reworked_rule_nets reworked_left route_rounds route_violations check_violations new_markers unreached
+    mirrored_cells
     still_unrouted
 }
