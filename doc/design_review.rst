@@ -129,7 +129,7 @@ Table 1 lists every finding with the test or run that covers it.
      - At 20 dB on a flat channel the half-maximum crossing puts n_ref 7 samples early to 11 late, so with 4 samples of early start a late estimate takes part of the next symbol into the window.
      - medium
      - Fixed. The cross terms of L-SIG with the second long training symbol bend the falling edge by an amount that L-SIG's content sets (-10 to +19 samples on a noise-free flat channel over every LENGTH), and a late estimate gave late and wrong verdicts. The LTF state now ends where the one-sample change of c64 leaves its plateau (specification 5.2), with n_ref one sample early when the edge is found at once.
-     - Timing sweep of the reference model over every LENGTH and four formats (run r21): -1 to +1 on a flat channel noise-free, at 30 and 20 dB; -1 to +3 on multipath channels noise-free and at 30 dB. Still open: at 20 dB on multipath 0.5 to 0.7% of estimates and at 15 dB on a flat channel 4% fall outside -2 to +3 (-16 to +15), where a late one can break the latency bound under full load. Bench runs of the late-timing cases check class and latency against the packets as sent
+     - Timing sweep of the reference model over every LENGTH and four formats (run r21): -1 to +1 on a flat channel noise-free, at 30 and 20 dB; -1 to +3 on multipath channels noise-free and at 30 dB. Still open: at 20 dB on multipath 0.5 to 0.7% of estimates and at 15 dB on a flat channel 4% fall outside -2 to +3 (-16 to +15), where a late one can break the latency bound under full load. At the ``levels`` run's noise (RMS 100 against the nominal 4096, so about 16, 12 and 9 dB for packets 16, 20 and 23 dB under nominal) the estimate spreads over -15 to +12, -16 to +24 and -12 to +30 samples (run r21, 400 packets each). The ``levels`` run's HE MU packet 22 dB under nominal is such a case: its verdict comes 852 cycles after RL-SIG, against 800, open as a goal of the sign-off configuration. Bench runs of the late-timing cases check class and latency against the packets as sent
    * - S9
      - Truncating samples to their top byte adds a -0.5 LSB offset that correlates at every lag, so quiet noise below about 250 RMS triggers a false detection about every 1000 samples at the reset MIN_POWER of 64.
      - low
