@@ -50,6 +50,13 @@ flat timing. The input side of the pair reads 175.6 ps abutted and
 188.2 ps at 1.2 mm, where the route's slower edge reaches the port, and
 the output side 158.7 and 162.2 ps, against the same 200 ps target.
 
+On the layout of the current RTL (run r21, not signed off) the west side
+reads 185.5 ps, but the east side reads 241.9 ps at ``casc_out[25]``, and
+nine ``casc_out`` ports are over the 200 ps target; two instances meet
+every slack (least 62.7 ps), with an output side of 217.0 ps abutted and
+218.8 ps at 1.2 mm. Until that is mended, the top must budget up to 42 ps
+more for the route out of ``casc_out`` than the target leaves.
+
 3 Register ring
 ===============
 

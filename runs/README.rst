@@ -37,7 +37,7 @@ cell area without macros.
    r18    3ebf4ac   route, ECO   n/a       n/a       n/a      0         n/a       15,506      ``r18_rebuild``
    r19    b4b594c   GDS, signoff +5.9      0.0       +4.2     0         7 / pass  15,506      ``r19_rebuild``
    r20    cb03df4   release      +6.1      0.0       +4.7     0         0 / pass  15,506      ``r20_rebuild``
-   r21    449dfda   ECO, stop    +3.0      0.0       +3.9     0         1 / n/a   16,278      ``r21_detector``
+   r21    449dfda   GDS, signoff +4.9      0.0       +6.0     0         0 / pass  16,278      ``r21_detector``
    ====== ========= ============ ========= ========= ======== ========= ========= =========== =====================
 
 Note 1: r01 placed an intermediate RTL between commits c9753da and 172404b
@@ -107,9 +107,12 @@ passed on the same build. It is release 1.1.
 
 Note 12: r21 lays out the changed RTL of commit 449dfda (detector timing
 at the edge of L-SIG, EXTRA_SOFT loaded once per job) from an empty build
-folder. Its figures are those of global routing, and its DRC column gives
-the detailed route's last count. The ECO route ran out of memory in its
-third round twice (commits 449dfda and 97308cc), routing again a reshaped
-trunk net; commit 15de6b8 keeps such a net, and its run was stopped in
-round 2 by the memory that a CI run beside it took (record
-``r21_detector``).
+folder, with the flow of commit acc0712 applied for the ECO route; its
+timing is from the sign-off run. The ECO route ran out of memory twice in
+its third round (commits 449dfda and 97308cc), was stopped by the memory
+of a CI run beside it once (15de6b8), and once by hand when two check_drc
+markers came back unchanged every round (15de6b8 alone); commit acc0712
+mirrors the cells beside such a marker, and the fifth attempt routed
+clean. Its sign-off run gave SIGNOFF OPEN, on the latency goal alone, and
+two project checks of the cascade's east side failed (241.9 ps against
+the 200 ps target; record ``r21_detector``).

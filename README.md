@@ -10,21 +10,31 @@ record that passes west to east through every instance. The block is one hard
 macro in ASAP7 with seven SRAM macros, targeted at 1.0625 GHz (941 ps) at the
 SS corner.
 
-![Routed layout](runs/r20_rebuild/routed.png)
+![Routed layout](runs/r21_detector/routed.png)
 
-*Final layout of run r20 (release 1.1), the frozen RTL after the ECO and
-cascade stages (die 186.624 x 233.280 um), drawn from its GDS by `make
+*Final layout of run r21, the current RTL (commit `449dfda`) after the ECO
+and cascade stages (die 186.624 x 233.280 um), drawn from its GDS by `make
 routed-picture`: M3 to M7 in colour, SRAM macros in dark grey.*
 
 ## Status
 
 **Release 1.1 is commit `cb03df4`**, signed off at level `opd` in run
-r20 (SIGNOFF PASS, record `runs/r20_rebuild/record.rst`). Its RTL has two
-faults that later commits repair, so release 1.1 is the last signed-off
-layout, but not of the current RTL.
+r20 (SIGNOFF PASS, record `runs/r20_rebuild/record.rst`). It is the last
+signed-off layout, but not of the current RTL: commit `449dfda` repairs
+two faults of its RTL.
 
-**The current RTL (commit `449dfda` and later) is not yet laid out to
-sign-off.** Commit `449dfda` changes the detector and the combiner:
+**The current RTL is laid out (run r21) but not signed off.** The figures
+in this section and in the first part of the targets table come from
+run r21 (record `runs/r21_detector/record.rst`): commit `449dfda` built
+from an empty build folder to GDS and the hand-off views, with the ECO
+route of commit `acc0712`, and the sign-off run with `--record` and the
+project checks in a clean checkout of commit `acc0712` on that build.
+The sign-off run gave **SIGNOFF OPEN**: 28 checks passed, and the goals
+check is open on the one row of `signoff/pending` (below). Nine of the
+eleven project checks passed; the two of the cascade's east side failed
+(below).
+
+Commit `449dfda` changes the detector and the combiner:
 
 - The LTF timing estimate no longer follows L-SIG's content. The detector
   ends its LTF state where the one-sample change of c64 leaves its plateau
@@ -35,53 +45,70 @@ sign-off.** Commit `449dfda` changes the detector and the combiner:
   after HE-SIG-A2; an own-color HE SU packet of LENGTH 3421 gave
   SIG_ERROR). The reference model's sweep over every LENGTH and four
   formats now gives -1 to +1 samples on a flat channel noise-free, at 30
-  and at 20 dB, and -1 to +3 on multipath channels noise-free and at 30 dB
-  (record `runs/r21_detector/record.rst`).
+  and at 20 dB, and -1 to +3 on multipath channels noise-free and at 30 dB.
 - EXTRA_SOFT1 and EXTRA_SOFT2 load once per job, so a read never returns
   soft bits of two jobs (56 of 64 timed reads were mixed before, 0 after).
 
 The bench judges every verdict of the new cases against the packet as
 sent, and counts latency from the last sample of the deciding symbol as
-sent (Skagway-OPD interface specification, section 4). On the current RTL
-every run passes, with coverage at 99.86% of lines and 99.68% of branches
-and 27 of 30 mutants and 16 of 20 in control logic caught; the locked
-latency goal reads 622 cycles (four subchannels with one L-SIG at beats 40
-cycles apart). **Open in `signoff/pending`:** the goal on the largest
-latency of every run reads 852 cycles against 800, on one verdict of the
-`levels` run, a LEGACY verdict for an HE MU packet 22 dB under the nominal
-level whose plateau is not seen, so the half-maximum exit finds its timing
-14 samples late. The same verdict misses the bound on release 1.1's RTL too.
+sent (Skagway-OPD interface specification, section 4). In the r21
+sign-off run every bench run passes, with coverage at 99.86% of lines and
+99.68% of branches and 27 of 30 mutants and 16 of 20 in control logic
+caught; the locked latency goal reads 622 cycles (four subchannels with
+one L-SIG at beats 40 cycles apart).
 
-Layout of the current RTL, run r21 (record `runs/r21_detector/record.rst`,
-section 3): synthesis to detailed routing of commit `449dfda` from an empty
-build folder met setup at global routing (+3.0 ps, hold +3.9 ps, no
-overflow), and the detailed route ended with one M5 spacing marker between
-a VSS strap and the trunk net `clock_tap_2_net`, which the ECO stage takes
-up. The ECO route then ran out of memory in its third round, twice: once
-in one process with its rounds (commit `449dfda`), and once with each round
-in a process of its own (commit `97308cc`), both times at 49 GB while
-routing again `clock_trunk_1_net`, a trunk net that the router had
-reshaped in round 2 and whose region spans the die. Commit `15de6b8` lists
-a reshaped net and keeps it, with the stage's pin check and extraction
-still failing it on a net left in pieces. Its run repeated round 1 and
-was killed in round 2, when the CI run beside it took the free memory, so
-it has not yet reached round 3. The next step
-is that stage from the repaired database (`make final views`, then `make
-signoff`), which the flow rebuilds from the committed files.
+**Open in `signoff/pending`:** the goal on the largest latency of every
+run reads 852 cycles against 800, on one verdict of the `levels` run, a
+LEGACY verdict for an HE MU packet 22 dB under the nominal level. At that
+run's noise such a packet has a signal-to-noise ratio of about 10 dB,
+where the plateau of c64 is not seen, so the half-maximum exit finds its
+timing 14 samples late (the reference model's estimate spreads over -16
+to +30 samples 20 to 23 dB under nominal, `runs/r21_detector/timing_levels.txt`).
+The same verdict misses the bound on release 1.1's RTL too. Mending it
+needs an RTL change and another layout.
+
+**Open: the cascade's east side misses its 200 ps design target.** In
+the late library at SS, `casc_out[25]` reads 241.9 ps from the mean
+clock arrival, and nine ports are over 200 ps; the west side reads
+185.5 ps. Two instances meet every slack (least 62.7 ps), but their
+output side reads 217.0 ps abutted and 218.8 ps at 1.2 mm. The ECO's
+hold repair by Vt swaps moved five `casc_out` flops from LVT to RVT for
+the hold of their scan-out, as their setup slack to the port budget
+allowed; the 200 ps target is not in that budget, and the cascade stage
+swaps only the west side's chains. Release 1.1 read 187.5 ps. A cascade
+stage for the east chains and an ECO hold repair that leaves those flops
+alone are the planned mend, not built.
+
+Layout of run r21: global routing met setup (+3.0 ps, hold +3.9 ps, no
+overflow); the detailed route (68 min, 43.2 GB) ended with one M5
+spacing marker, which the ECO stage routed again. The ECO route needed
+five attempts: it ran out of memory twice in round 3 on a reshaped trunk
+net (mended by commits `97308cc` and `15de6b8`), and two Corner Spacing
+markers on M4 that the router does not count came back unchanged after
+every round, since the router routes the same nets alike. Commit
+`acc0712` mirrors, in place, the cell nearest such a repeated marker (a
+repair buffer and an AND3 here), and the fifth attempt routed clean in
+four rounds. Sign-off figures: setup +4.9 ps at SS, hold +6.0 ps at FF and
++12.1 ps at TT, routing and the kit's DRC deck pass, static drop 0.36% of
+VDD and 0.39% of VSS, 81.77 mW at TT.
 
 **Open: the trunk's rule widths do not reach the final layout.** The
 router writes every rule net that keeps its wires in the ECO route back
 without the rule's width records, so the final layout's tree, the trunk
 included, is drawn at the layers' own widths (0 of 250 rule nets carry
-width records after r20's ECO; all 250 do after the detailed route). The
-tree stage and the global route plan the trunk at 0.12 um on M5 and
-0.16 um on M6 and M7; the sign-off figures are those of the layout as
-drawn, and meet every limit. A probe of the sign-off routing check on
-r19's detailed route, with the trunk at its rule's widths, passed (record
-`r20_rebuild`, section 3), so an ECO route that sees and keeps those
-widths would let the layout match the plan; it is not built. Release
-1.0's layout came from the same ECO logic, so its tree most likely has the
-default widths too; that was not checked on it.
+width records after r20's ECO; all 250 do after the detailed route; not
+counted on r21, whose ECO route uses the same logic). The tree stage and
+the global route plan the trunk at 0.12 um on M5 and 0.16 um on M6 and
+M7; the sign-off figures are those of the layout as drawn, and meet every
+limit. A probe of the sign-off routing check on r19's detailed route,
+with the trunk at its rule's widths, passed (record `r20_rebuild`,
+section 3), so an ECO route that sees and keeps those widths would let
+the layout match the plan; it is not built.
+
+**Known weakness of the ECO route's mirror step:** a cell mirrored for
+one repeated marker could be chosen again for a second marker in the same
+round and so be mirrored back. It did not arise in r21, and the step does
+not yet exclude it.
 
 One weakness of the flow is known and not fixed: each stage reads its SDC
 as it loads the database, before any parasitics, so the reference
@@ -92,7 +119,7 @@ count from that pick; on the tree database the cascade inputs had 27 to
 (record `r17_cascade`, section 1). Reading the SDC after the parasitics
 changes every stage from the tree on.
 
-Open in the design, with no limit of release 1.1 broken: the design
+Open in the design, with no locked limit broken: the design
 review's findings S9 (a -0.5 LSB truncation offset that lets quiet noise
 below about 250 RMS trigger false detections at the reset `MIN_POWER`) and
 S10 (below 6 dB the LTF search can lock onto the short training field),
@@ -107,10 +134,12 @@ the 710 budgeted in Table 6 of the Skagway-OPD design specification
 (section 12.4 gives the cause); the bound from the symbol as sent holds
 because the window ends 5 samples before the symbol.
 
-A whole rebuild took, in r20, 39 min to global routing, 46 min of
-detailed routing, 15 min of ECO repair and 41 min of its route and timing
-(two rounds), 10 min of the cascade stage and 18 min of views; the
-sign-off run took 65 min at `-j 8`, with the project checks beside it.
+A whole rebuild took, in r21, 42 min to global routing, 68 min of
+detailed routing, 18 min of ECO repair and 79 min of its route and timing
+(four rounds), 13 min of the cascade stage and 24 min of views; the
+sign-off run took 97 min at `-j 8` (92 of them its routing check), with
+the project checks beside it. In r20 the same steps took 39, 46, 15, 41,
+10 and 18 min, and the sign-off run 65.
 
 Changes since r04, each judged at placement or global routing:
 
@@ -146,59 +175,58 @@ size, height 1.25 times the width) and is fixed in `flow/settings.mk`
 finding or a failing test.
 
 The targets are given in the following table with the measured results.
-The first rows, down to the path-metric bound, are those of the current
-RTL (run r21, commits `449dfda` to `a61d1e0`, the sign-off command with
-`--only lock,design,bench,mutants,coverage,goals`). Unless a row says
-otherwise, the others are those of run r20 (release 1.1, RTL before
-`449dfda`): the sign-off run with `--release` on the rebuild of a clean
-clone of commit `cb03df4` from an empty build folder, and the project
-checks of that build (`make signoff`). The figures after the tree
-are estimates with estimated parasitics; r13 (commit `8ed752a`) and r10
+Unless a row says otherwise, they are those of run r21 (the current RTL):
+the sign-off run with `--record` in a clean checkout of commit `acc0712`
+on the build of commit `449dfda` with the ECO route of `acc0712`, and the
+project checks of that build (record `runs/r21_detector/record.rst`,
+section 4). Release 1.1's figures (run r20, RTL before `449dfda`) are in
+its record `runs/r20_rebuild/record.rst`; r13 (commit `8ed752a`) and r10
 (commit `662c8c6`) are earlier layouts, and r04 an older netlist (commit
 `8f8d427`). The run records give the commit of each figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench runs (RTL) | all pass | 12 of 12 runs pass (17 cases) | r21, CI |
-| Verdict latency, workload simulation | at most 800 cycles | 622 cycles (533 at line rate) | bench runs `workload` to `lost_lsig` |
-| Verdict latency, every run | at most 800 cycles | **852 cycles, open** (one weak packet of `levels`) | r21 |
+| Bench runs (RTL) | all pass | 12 of 12 runs pass (17 cases) | sign-off run r21, CI |
+| Verdict latency, workload simulation | at most 800 cycles | 622 cycles (533 at line rate) | bench runs `workload` to `lost_lsig`, r21 |
+| Verdict latency, every run | at most 800 cycles | **852 cycles, open** (one weak packet of `levels`) | sign-off run r21 (goals) |
 | Cascade in to out | at most 3 cycles | 2 cycles | bench run `workload` |
 | Sample rate at line rate | at least 80 Msps | 80.02 Msps | bench run `workload` |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control (survivors argued equivalent in `tb/README.rst`) | r21 |
-| Coverage of the RTL | 90% of lines and branches | 99.86% lines, 99.68% branches (2 lines unreachable) | r21 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control (survivors argued equivalent in `tb/README.rst`) | sign-off run r21 |
+| Coverage of the RTL | 90% of lines and branches | 99.86% lines, 99.68% branches (2 lines unreachable) | sign-off run r21 |
 | Path-metric bound | at most 63 | 60 | `make bound` |
-| Outputs known after reset (Icarus, four-state) | none unknown | none unknown | project check r20 |
-| Scan shift through every chain | all eight chains | 8 of 8 on the final netlist | project check r20 |
-| SLVT share | at most 25% of cells | 3.52% | project check r20 |
-| East pins at their west partners | all 137 pairs | 137 of 137 | project check r20 |
-| Synthesized cells | 111,295 planned, at most 150,000 | 113,059; 104,910 without buffers and ties, as the size check counts | sign-off run r20 |
-| Die area | at most 43,536 um2 | 43,535.6 um2 | sign-off run r20 |
-| Registers against the RTL | every register equal | rtl check passes on the final netlist: 15,276 of 15,312 next states proved equal, every clock, reset, output and macro input proved, no difference in 64 random runs of 20,000 cycles (286 registers differing in r06) | sign-off run r20 |
-| Clock insertion at SS | at most 350 ps | 328.7 ps at the flops, 331.8 ps at an SRAM clock pin | project check r20 |
-| Clock skew at SS | at most 80 ps among the flops | 72.7 ps (project check), 67.9 ps (sign-off figure) | r20 |
-| Port registers about the mean | within 47 ps | 28.8 ps (project check), 27.9 ps (sign-off `clocks`) | r20 |
-| Global route overflow | none | 0 | r08, r12 to r16 |
-| Setup at SS | met | +6.1 ps (-7.8 ps in the ECO stage's timing before its repair) | sign-off run r20 |
-| Hold at TT and FF | met (8 ps uncertainty) | TT +14.2 ps, FF +4.7 ps, in `func` and `shift` (FF -6.4 ps in the ECO stage's timing before its repair) | sign-off run r20 |
-| Slew and capacitance | within the limits | no pin over; worst slew 0.310 ns against 0.32 ns | sign-off run r20 |
-| Routing rules, shorts, opens | none | none (r19: 7 M5 spacing markers, record `r20_rebuild`) | sign-off run r20 |
-| DRC (kit deck) | no class beyond a stock block's | pass: 258 rules on 92 of 456 windows; 102,467 markers in 20 rules that stock blocks break too are not judged | sign-off run r20 |
-| Static IR drop in the block | 0.5% | 0.36% VDD, 0.39% VSS, at the color table SRAM | sign-off run r20 |
-| LVS, equivalence, crossings, gate simulation, electrical, faults | pass | all pass; faults 8 of 8 | sign-off run r20 |
-| Workload power | reported | 82.15 mW at TT | sign-off run r20 |
-| Liberty against flat timing | 10 ps, early and late | within 0.76 ps at SS, TT and FF | project check r20 |
-| SDC of the views against the flow's | same slack | within 0.002 ps on every endpoint | project check r20 |
-| Cascade sides against 200 ps at SS | 200 ps each | west 185.5 ps, east 187.5 ps (r16: west 239.5 ps before the cascade stage) | project check r20 |
-| Two-instance timing | met, model within 10 ps of flat | every slack met (least 65.7 ps, hold at FF abutted), model within 2.3 ps at SS, 1.8 at TT, 1.5 at FF; input side 175.7 ps abutted and 190.3 ps at 1.2 mm, output side 158.4 and 162.4 ps, against 200 (r16: input side 228.1 and 244.5 ps) | project check r20 |
-| Detailed routing | no violation | none after iteration 4 (46 min, peak 41.3 GB at 12 threads); the ECO's route of 2 nets and of 1 tree net routed again, none at the end of each round; the cascade stage routes nothing | r20 |
+| Outputs known after reset (Icarus, four-state) | none unknown | none unknown | project check r21 |
+| Scan shift through every chain | all eight chains | 8 of 8 on the final netlist | project check r21 |
+| SLVT share | at most 25% of cells | 3.25% | project check r21 |
+| East pins at their west partners | all 137 pairs | 137 of 137 | project check r21 |
+| Synthesized cells | 111,295 planned, at most 150,000 | 118,842 (sign-off count) | sign-off run r21 |
+| Die area | at most 43,536 um2 | 43,535.6 um2 | sign-off run r21 |
+| Registers against the RTL | every register equal | rtl check passes on the final netlist: 47,972 of 48,008 compare points proved, 36 rest on 20,000 random cycles (not a full proof), compared with `scan_en` = 0 | sign-off run r21 |
+| Clock insertion at SS | at most 350 ps | 332.2 ps at the flops, 330.0 ps at an SRAM clock pin | project check r21 |
+| Clock skew at SS | at most 80 ps among the flops | 67.8 ps (project check), 63.9 ps (sign-off figure) | r21 |
+| Port registers about the mean | within 47 ps | 31.4 ps (project check), 30.2 ps (sign-off `clocks`) | r21 |
+| Global route overflow | none | 0 | r21 |
+| Setup at SS | met | +4.9 ps (-39.5 ps in the ECO stage's timing before its repair) | sign-off run r21 |
+| Hold at TT and FF | met (8 ps uncertainty) | TT +12.1 ps, FF +6.0 ps, in `func` and `shift` | sign-off run r21 |
+| Slew and capacitance | within the limits | no pin over (electrical, 13 of 13) | sign-off run r21 |
+| Routing rules, shorts, opens | none | none | sign-off run r21 |
+| DRC (kit deck) | no class beyond a stock block's | pass on 92 of the die's 456 windows; 103,136 markers in 20 rules that stock blocks break too are not judged | sign-off run r21 |
+| Static IR drop in the block | 0.5% | 0.36% VDD, 0.39% VSS, at the color table SRAM | sign-off run r21 |
+| LVS, equivalence, crossings, gate simulation, electrical, faults | pass | all pass; faults 8 of 8 | sign-off run r21 |
+| Workload power | reported | 81.77 mW at TT | sign-off run r21 |
+| Liberty against flat timing | 10 ps, early and late | within 0.75 ps at SS, TT and FF | project check r21 |
+| SDC of the views against the flow's | same slack | within 0.002 ps on every endpoint | project check r21 |
+| Cascade sides against 200 ps at SS | 200 ps each | **west 185.5 ps; east 241.9 ps, over the target, open** (r20: 185.5 and 187.5) | project check r21 |
+| Two-instance timing | met, model within 10 ps of flat | every slack met (least 62.7 ps, hold at FF abutted 65.2 ps), model within 2.3 ps; input side 175.8 ps abutted and 188.4 ps at 1.2 mm; **output side 217.0 and 218.8 ps against 200, open** | project check r21 |
+| Detailed routing | no violation | 1 marker after iteration 10 (68 min, peak 43.2 GB at 12 threads), routed again by the ECO; the ECO's route in four rounds, no new check_drc marker at the end; the cascade stage routes nothing | r21 |
 
 Coverage gaps that remain are listed with their reasons in `tb/README.rst`,
 with the mutants that no test at the ports can tell apart.
 
 Every open item and its reason is in this section, in `signoff/pending`
 (empty at release 1.1, one goal row now) and in the run records under
-`runs/`. The checks
-that CI runs all pass.
+`runs/`. The two failing project checks are not in `signoff/pending`,
+which holds sign-off items only; `make signoff` and `make project-checks`
+end with status 1 on them. The checks that CI runs all pass.
 
 ## Building and testing
 
