@@ -294,6 +294,9 @@ Liberty against flat           0.75 ps      0.76 ps      10 ps
 - The mirror step's weakness (section 3) and the trunk rule widths that
   the ECO route drops (README).
 
+CI (``.ci/run``, clean clone of 714f29a, empty HOME) passed, 4 of 4, in
+13.6 min.
+
 Times: synthesis to global routing 42 min, detailed routing 68 min
 (4,055 s), ECO repair 18 min, ECO route and report 79 min (four rounds),
 cascade 13 min, fill and GDS under 1 min, views 24 min, sign-off run 97 min

@@ -24,7 +24,7 @@ signed-off layout, but not of the current RTL: commit `449dfda` repairs
 two faults of its RTL.
 
 **The current RTL is laid out (run r21) but not signed off.** The figures
-in this section and in the first part of the targets table come from
+in this section and in the targets table come from
 run r21 (record `runs/r21_detector/record.rst`): commit `449dfda` built
 from an empty build folder to GDS and the hand-off views, with the ECO
 route of commit `acc0712`, and the sign-off run with `--record` and the
@@ -243,10 +243,9 @@ It runs the path-metric bound, the four-state reset check and `signoff run
 signoff/opd.toml --only lock,design,bench,mutants,coverage` (8 cores) side by
 side with the flow through global placement and its checks (6 threads), and
 then `signoff run --early` on the placed database and the floorplan rule
-script side by side. It took 13.9 minutes (4 passed) on a clean clone of
-commit `1898ef3` with an empty HOME, against an aim of 20, most of it the
-synthesis and the mutants, on a machine that was also running a layout
-stage. The goal on the largest latency of every run is not among the
+script side by side. It took 13.6 minutes (4 passed) on a clean clone of
+commit `714f29a` with an empty HOME, against an aim of 20, most of it the
+synthesis and the mutants, with nothing else running on the machine. The goal on the largest latency of every run is not among the
 checks that CI runs; it is open in `signoff/pending`.
 
 Other targets:
