@@ -236,15 +236,25 @@ and no SDC holds:
   217.0 and 218.8 ps against 200.
 
 The cause, read from the path of ``casc_out[25]`` at SS and from the ECO
-repair's swap list: the ECO's hold repair by Vt swaps moved five
-``casc_out`` flops (bits 19, 25, 27, 47 and 96) from LVT to RVT, each for
-the hold of the next scan flop on its scan-out, since their setup slack to
-the port's budget (80 to 134 ps) was above the swap's margin. The 200 ps
+repair's swap list: the ECO's hold repair by Vt swaps moved eleven
+``casc_out`` flops (bits 14, 19, 21, 22, 25, 27, 35, 47, 86, 96 and 125)
+from LVT to RVT, each for the hold of the next scan flop on its scan-out,
+since their setup slack to the port's budget was above the swap's
+margin. The 200 ps
 target is not in that budget. The path is the flop (128.8 ps at RVT), an
 RVT inverter and the RVT output buffer, clocked 26 ps after the mean
-arrival. The three worst ports are three of the swapped flops; bit 24
-and five more, still at LVT, read 200.1 to 211.1 ps, so the swaps are not
-the whole cause. The cascade stage swaps only the ``casc_in`` chains (west).
+arrival. Four of the nine ports over 200 ps have a swapped flop (14, 25,
+27 and 96: 207.2 to 241.9 ps); the other five, with their flops at LVT,
+read 201.1 to 211.1 ps, so the swaps are not the whole cause: each path's
+inverter and output buffer are RVT.
+
+A probe (``east_probe.tcl``, output ``east_probe.txt``) swapped, in
+memory on the final database, the four flops back to LVT and the nine
+ports' inverters and output buffers from RVT to SLVT, and timed the
+func mode at SS on the views' parasitics. The nine paths got 31.9 to
+69.8 ps faster, which would put the worst of them at 178.1 ps
+(``casc_out[24]``). Hold was not timed in the probe, and the four flops'
+scan-out hold, which their swaps had mended, would need another repair. The cascade stage swaps only the ``casc_in`` chains (west).
 In r20 the east side read 187.5 ps.
 
 =============================  ===========  ===========  =========
@@ -280,10 +290,11 @@ Liberty against flat           0.75 ps      0.76 ps      10 ps
   east side fail (section 4). Release 1.1 (commit cb03df4) stays the last
   signed-off layout, of the RTL before 449dfda.
 - The east side: the next step is a cascade stage that also brings the
-  ``casc_out`` chains (flop, inverter, output buffer) to a faster Vt where
+  ``casc_out`` chains (inverter and output buffer) to a faster Vt where
   hold allows, and an ECO hold repair that leaves the ``casc_out`` flops
-  at their Vt and repairs their scan-out hold at the next flop. Neither is
-  built; each changes the ECO or cascade stage and so the final layout.
+  at their Vt and repairs their scan-out hold at the next flop (the probe
+  in section 4). Neither is built; each changes the ECO or cascade stage
+  and so the final layout.
 - The latency goal over every run, 852 cycles against 800 (section 2).
   At the ``levels`` run's noise the packets 20 to 23 dB under nominal have
   a signal-to-noise ratio of about 9 to 12 dB, and there the reference

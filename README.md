@@ -72,12 +72,17 @@ the late library at SS, `casc_out[25]` reads 241.9 ps from the mean
 clock arrival, and nine ports are over 200 ps; the west side reads
 185.5 ps. Two instances meet every slack (least 62.7 ps), but their
 output side reads 217.0 ps abutted and 218.8 ps at 1.2 mm. The ECO's
-hold repair by Vt swaps moved five `casc_out` flops from LVT to RVT for
+hold repair by Vt swaps moved eleven `casc_out` flops from LVT to RVT for
 the hold of their scan-out, as their setup slack to the port budget
-allowed; the 200 ps target is not in that budget, and the cascade stage
-swaps only the west side's chains. Release 1.1 read 187.5 ps. A cascade
-stage for the east chains and an ECO hold repair that leaves those flops
-alone are the planned mend, not built.
+allowed (four of them are among the nine ports over target); the 200 ps
+target is not in that budget, each port's inverter and output buffer are
+RVT, and the cascade stage swaps only the west side's chains. Release 1.1
+read 187.5 ps. A probe that set those four flops back to LVT and the nine
+inverters and output buffers to SLVT made the nine paths 32 to 70 ps
+faster, the worst then 178.1 ps (hold not timed; record
+`runs/r21_detector/record.rst`, section 4). A cascade stage for the east
+chains and an ECO hold repair that leaves those flops alone are the
+planned mend, not built.
 
 Layout of run r21: global routing met setup (+3.0 ps, hold +3.9 ps, no
 overflow); the detailed route (68 min, 43.2 GB) ended with one M5
