@@ -1,5 +1,5 @@
 # ==============================================================================
-# cascade_trim.tcl    Cascade inputs: their buffers to a faster Vt where hold allows
+# cascade_trim.tcl    Cascade port chains to a faster Vt where hold allows
 # ==============================================================================
 
 # Each casc_in bit runs from its port through a chain of BUFx2 cells, the
@@ -14,6 +14,13 @@
 # above CASC_TRIM_TARGET_PS, while its hold slack stays at least
 # HOLD_MARGIN_PS plus CASC_TRIM_HOLD_GUARD_PS at SS, TT and FF in the
 # functional mode. The shift mode is checked on the result at HOLD_MARGIN_PS.
+#
+# The east side is the clock-to-output of each casc_out bit less the mean
+# clock arrival. Its flop drives an inverter and the port's output buffer,
+# which the flow leaves in RVT. Those two are swapped the same way, nearest
+# the port first, while the port's own hold (its minimum output delay) keeps
+# the same margin. The flop is left alone: its output also feeds the next
+# scan flop, whose shift hold the ECO's hold repair has already settled.
 #
 # A Vt swap keeps the cell's size, pins and obstructions, since the kit draws
 # each cell alike in every Vt, so every route and every parasitic of the
@@ -66,8 +73,8 @@ if {$reference eq ""} {
     error "cascade trim: the SDC chose no reference register for clk"
 }
 set reference_times [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] clk]
-out $report "Cascade trim of $::env(CASC_TRIM_PORTS) on [file tail $spef], func mode"
-out $report [format "west target %.1f ps at SS, hold kept at %.1f ps (margin %s + guard %s) at %s" \
+out $report "Cascade trim of $::env(CASC_TRIM_PORTS) and $::env(CASC_TRIM_EAST_PORTS) on [file tail $spef], func mode"
+out $report [format "target %.1f ps a side at SS, hold kept at %.1f ps (margin %s + guard %s) at %s" \
     $target $margin $::env(HOLD_MARGIN_PS) $::env(CASC_TRIM_HOLD_GUARD_PS) [join $corners ", "]]
 out $report "reference register [sta::get_full_name $reference]"
 foreach corner $corners {
@@ -97,11 +104,33 @@ proc west_figure {port mean_ss} {
     return $worst
 }
 
-# Least hold slack from the port over the corners, in ps
-proc hold_slack {port corners} {
+# East figure: the latest arrival at the port at SS less the mean arrival;
+# the worst of rise and fall
+proc east_figure {port mean_ss} {
+    set worst -1e9
+    foreach rf {rise fall} {
+        foreach path_end [find_timing_paths -${rf}_to $port -path_delay max -corner ss \
+                              -group_path_count 100 -endpoint_path_count 1 -slack_max 1e30] {
+            set worst [expr {max($worst, [$path_end data_arrival_time] * 1e12 - $mean_ss)}]
+        }
+    }
+    return $worst
+}
+
+proc side_figure {side port mean_ss} {
+    if {$side eq "west"} {
+        return [west_figure $port $mean_ss]
+    }
+    return [east_figure $port $mean_ss]
+}
+
+# Least hold slack over the corners, in ps, of the paths from an input port
+# (west) or to an output port (east)
+proc hold_slack {side port corners} {
+    set direction [expr {$side eq "west" ? "-from" : "-to"}]
     set least 1e9
     foreach corner $corners {
-        foreach path_end [find_timing_paths -from $port -path_delay min -corner $corner \
+        foreach path_end [find_timing_paths $direction $port -path_delay min -corner $corner \
                               -group_path_count 100 -endpoint_path_count 1 -slack_max 1e30] {
             set least [expr {min($least, [$path_end slack] * 1e12)}]
         }
@@ -140,6 +169,49 @@ proc port_chain {block port_name} {
     return $chain
 }
 
+# The buffers and inverters that drive an output port, as db instances,
+# nearest the port first. A cell whose output has another load ends the
+# chain, as does any other cell (the launching flop).
+proc driver_chain {block port_name} {
+    set net [[$block findBTerm $port_name] getNet]
+    set chain {}
+    while {1} {
+        set driver ""
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$driver eq "" || $loads != 1} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![[$inst getMaster] isCore] || !([string match BUF* $master] || [string match INV* $master])} {
+            break
+        }
+        lappend chain $inst
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        set net [$input getNet]
+    }
+    return $chain
+}
+
+proc side_chain {side block port_name} {
+    if {$side eq "west"} {
+        return [port_chain $block $port_name]
+    }
+    return [driver_chain $block $port_name]
+}
+
 proc vt_faster {master_name} {
     foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
         if {[string match "*$from" $master_name]} {
@@ -153,48 +225,51 @@ proc vt_faster {master_name} {
 # Swaps
 # ------------------------------------------------------------------------------
 
-set ports [lsort -dictionary [lmap port [get_ports $::env(CASC_TRIM_PORTS)] {get_full_name $port}]]
-if {![llength $ports]} {
-    error "cascade trim: no port matches $::env(CASC_TRIM_PORTS)"
-}
+set sides [list west $::env(CASC_TRIM_PORTS) east $::env(CASC_TRIM_EAST_PORTS)]
 set swaps {}
 set rows {}
-foreach name $ports {
-    set port [get_ports $name]
-    set chain [port_chain $block $name]
-    set west [west_figure $port $mean_ss]
-    set hold [hold_slack $port $corners]
-    set row [list $name [llength $chain] $west $hold]
-    set exhausted {}
-    set kept 0
-    while {$west > $target} {
-        # The cell with a faster Vt left that is nearest the port
-        set cell ""
-        foreach inst $chain {
-            if {$inst ni $exhausted && [vt_faster [[$inst getMaster] getName]] ne ""} {
-                set cell $inst
+foreach {side pattern} $sides {
+    set ports [lsort -dictionary [lmap port [get_ports -quiet $pattern] {get_full_name $port}]]
+    if {![llength $ports]} {
+        error "cascade trim: no port matches $pattern"
+    }
+    foreach name $ports {
+        set port [get_ports $name]
+        set chain [side_chain $side $block $name]
+        set figure [side_figure $side $port $mean_ss]
+        set hold [hold_slack $side $port $corners]
+        set row [list $side $name [llength $chain] $figure $hold]
+        set exhausted {}
+        set kept 0
+        while {$figure > $target} {
+            # The cell with a faster Vt left that is nearest the port
+            set cell ""
+            foreach inst $chain {
+                if {$inst ni $exhausted && [vt_faster [[$inst getMaster] getName]] ne ""} {
+                    set cell $inst
+                    break
+                }
+            }
+            if {$cell eq ""} {
                 break
             }
+            set from [[$cell getMaster] getName]
+            set to [vt_faster $from]
+            $cell swapMaster [$db findMaster $to]
+            set new_hold [hold_slack $side $port $corners]
+            if {$new_hold < $margin} {
+                $cell swapMaster [$db findMaster $from]
+                lappend exhausted $cell
+                continue
+            }
+            set figure [side_figure $side $port $mean_ss]
+            set hold $new_hold
+            lappend swaps [list $name [$cell getName] $from $to]
+            incr kept
         }
-        if {$cell eq ""} {
-            break
-        }
-        set from [[$cell getMaster] getName]
-        set to [vt_faster $from]
-        $cell swapMaster [$db findMaster $to]
-        set new_hold [hold_slack $port $corners]
-        if {$new_hold < $margin} {
-            $cell swapMaster [$db findMaster $from]
-            lappend exhausted $cell
-            continue
-        }
-        set west [west_figure $port $mean_ss]
-        set hold $new_hold
-        lappend swaps [list $name [$cell getName] $from $to]
-        incr kept
+        lappend row $figure $hold $kept
+        lappend rows $row
     }
-    lappend row $west $hold $kept
-    lappend rows $row
 }
 
 # ------------------------------------------------------------------------------
@@ -209,14 +284,14 @@ foreach corner $corners {
 set disagree 0
 set checked {}
 foreach row $rows {
-    lassign $row name cells west_before hold_before west hold kept
+    lassign $row side name cells figure_before hold_before figure hold kept
     set port [get_ports $name]
-    set west_fresh [west_figure $port $mean_ss]
-    set hold_fresh [hold_slack $port $corners]
-    if {abs($west_fresh - $west) > 0.5 || abs($hold_fresh - $hold) > 0.5} {
+    set figure_fresh [side_figure $side $port $mean_ss]
+    set hold_fresh [hold_slack $side $port $corners]
+    if {abs($figure_fresh - $figure) > 0.5 || abs($hold_fresh - $hold) > 0.5} {
         incr disagree
     }
-    lappend checked [list {*}$row $west_fresh $hold_fresh]
+    lappend checked [list {*}$row $figure_fresh $hold_fresh]
 }
 
 # Shift mode: the same ports at HOLD_MARGIN_PS
@@ -224,8 +299,9 @@ read_sdc $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
 set shift_least 1e9
 set shift_failing {}
-foreach name $ports {
-    set slack [hold_slack [get_ports $name] $corners]
+foreach row $rows {
+    lassign $row side name
+    set slack [hold_slack $side [get_ports $name] $corners]
     set shift_least [expr {min($shift_least, $slack)}]
     if {$slack < $::env(HOLD_MARGIN_PS)} {
         lappend shift_failing $name
@@ -236,23 +312,25 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
 out $report ""
-out $report [format "%-14s %5s %9s %9s %9s %9s %5s %9s %9s" \
-    port cells west_ps hold_ps west_ps hold_ps swaps west_ps hold_ps]
-out $report [format "%-14s %5s %19s %19s %5s %19s" "" "" "before" "after" "" "fresh parasitics"]
-set west_worst_before -1e9
-set west_worst -1e9
+out $report [format "%-5s %-14s %5s %9s %9s %9s %9s %5s %9s %9s" \
+    side port cells ps hold_ps ps hold_ps swaps ps hold_ps]
+out $report [format "%-5s %-14s %5s %19s %19s %5s %19s" "" "" "" "before" "after" "" "fresh parasitics"]
+set worst_before [dict create west -1e9 east -1e9]
+set worst_after [dict create west -1e9 east -1e9]
 set hold_least 1e9
 foreach row $checked {
-    lassign $row name cells west_before hold_before west hold kept west_fresh hold_fresh
-    out $report [format "%-14s %5d %9.1f %9.1f %9.1f %9.1f %5d %9.1f %9.1f" \
-        $name $cells $west_before $hold_before $west $hold $kept $west_fresh $hold_fresh]
-    set west_worst_before [expr {max($west_worst_before, $west_before)}]
-    set west_worst [expr {max($west_worst, $west_fresh)}]
+    lassign $row side name cells figure_before hold_before figure hold kept figure_fresh hold_fresh
+    out $report [format "%-5s %-14s %5d %9.1f %9.1f %9.1f %9.1f %5d %9.1f %9.1f" \
+        $side $name $cells $figure_before $hold_before $figure $hold $kept $figure_fresh $hold_fresh]
+    dict set worst_before $side [expr {max([dict get $worst_before $side], $figure_before)}]
+    dict set worst_after $side [expr {max([dict get $worst_after $side], $figure_fresh)}]
     set hold_least [expr {min($hold_least, $hold_fresh)}]
 }
 out $report ""
-out $report [format "west worst %.1f ps before, %.1f ps after (target %.1f, design target 200)" \
-    $west_worst_before $west_worst $target]
+foreach side {west east} {
+    out $report [format "%s worst %.1f ps before, %.1f ps after (target %.1f, design target 200)" \
+        $side [dict get $worst_before $side] [dict get $worst_after $side] $target]
+}
 out $report [format "func hold least %.1f ps on these ports, shift %.1f ps; shift hold worst of the block %.1f ps" \
     $hold_least $shift_least $shift_worst]
 set by_vt [dict create]

@@ -121,11 +121,13 @@ set refresh_spef {
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence vt_swap \
     -repair_tns $::env(ECO_TNS_PERCENT) -max_passes $::env(ECO_SETUP_PASSES)
 set func_swaps [repair_hold_vt ff $::env(HOLD_MARGIN_PS) $::env(ECO_HOLD_VT_SETUP_MARGIN_PS) \
-    $::env(ECO_HOLD_VT_STEP_COST_PS) $::env(ECO_HOLD_VT_ROUNDS) $vt_report $refresh_spef]
+    $::env(ECO_HOLD_VT_STEP_COST_PS) $::env(ECO_HOLD_VT_ROUNDS) $vt_report $refresh_spef \
+    $::env(ECO_HOLD_VT_KEEP)]
 read_sdc $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
 set shift_swaps [repair_hold_vt ff $::env(HOLD_MARGIN_PS) $::env(ECO_HOLD_VT_SETUP_MARGIN_PS) \
-    $::env(ECO_HOLD_VT_STEP_COST_PS) $::env(ECO_HOLD_VT_ROUNDS) $vt_report $refresh_spef]
+    $::env(ECO_HOLD_VT_STEP_COST_PS) $::env(ECO_HOLD_VT_ROUNDS) $vt_report $refresh_spef \
+    $::env(ECO_HOLD_VT_KEEP)]
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 set shift_swaps [hold_vt_recheck_setup $shift_swaps $::env(ECO_HOLD_VT_SETUP_MARGIN_PS) $vt_report \

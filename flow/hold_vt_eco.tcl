@@ -20,6 +20,12 @@
 # not tried again. What this step leaves is left to the hold buffers of the
 # timing repair. It uses skew_vt_slower of
 # flow/clock_skew_eco.tcl, which the ECO stage sources first.
+#
+# Cells that match a pattern of keep are never slowed. The casc_out flops
+# drive their port as well as the next scan flop, and in r21 eleven of them
+# went to RVT for that scan hold, which put the cascade's east side 42 ps
+# over its target. Their scan hold is left to the hold buffers, which go on
+# the scan input alone.
 
 # Worst setup slack over the output pins of an instance, in ps
 proc hold_vt_setup_slack {inst_name} {
@@ -77,12 +83,15 @@ proc hold_vt_data_instances {path_end} {
 # Returns the swaps kept, as {instance from to} triples. corner: the hold
 # corner; margins and the cost of a step in ps; refresh: a script that puts
 # fresh parasitics on every net (the ECO stage reads its SPEF again, since a
-# Vt swap keeps every wire).
-proc repair_hold_vt {corner hold_margin setup_margin step_cost max_rounds report_file refresh} {
+# Vt swap keeps every wire); keep: glob patterns of cells never slowed.
+proc repair_hold_vt {corner hold_margin setup_margin step_cost max_rounds report_file refresh {keep {}}} {
     set db [ord::get_db]
     set report [open $report_file a]
     puts $report [format "Hold repair by Vt swaps at %s, hold margin %.1f ps, setup margin %.1f ps, step cost %.1f ps" \
         $corner $hold_margin $setup_margin $step_cost]
+    if {[llength $keep]} {
+        puts $report "cells kept: $keep"
+    }
     puts $report [format "%-6s %9s %9s %9s %9s %9s" round endpoints hold_wns setup_wns kept refused]
     set tried [dict create]
     set kept {}
@@ -106,6 +115,15 @@ proc repair_hold_vt {corner hold_margin setup_margin step_cost max_rounds report
             set best_slack -1e9
             foreach name $data_insts {
                 if {[dict exists $tried $name]} {
+                    continue
+                }
+                set kept_cell 0
+                foreach pattern $keep {
+                    if {[string match $pattern $name]} {
+                        set kept_cell 1
+                    }
+                }
+                if {$kept_cell} {
                     continue
                 }
                 # Names are the timer's: the database escapes the brackets of

@@ -290,6 +290,10 @@ export ECO_HOLD_VT_STEP_COST_PS    = 25
 export ECO_HOLD_VT_ROUNDS          = 4
 export ECO_HOLD_BUFFER_MARGIN_PS   = 3
 
+# Cells the hold repair by Vt swaps never slows: the casc_out flops, whose
+# clock-to-output is the east side of the cascade budget
+export ECO_HOLD_VT_KEEP            = u_cascade.casc_out*
+
 # Clock skew among the flops is repaired on the routed tree to this target by
 # Vt swaps of early leaf buffers (limit 80 ps at SS; the sign-off extraction
 # and the hold buffers may move the arrivals by a few ps), in at most this
@@ -323,7 +327,10 @@ export ECO_CHECK_MARGIN_UM  = 1.0
 # repeated route drives the port with a slower edge, 11.8 ps higher
 # (244.5 ps). The stage aims 20 ps under the target, which leaves 8 ps
 # beyond the larger of the two.
+# The east side swaps the inverter and output buffer after each casc_out
+# flop the same way, while the port's own hold keeps that margin.
 export CASC_TRIM_PORTS          = casc_in*
+export CASC_TRIM_EAST_PORTS     = casc_out*
 export CASC_TRIM_TARGET_PS      = 180
 export CASC_TRIM_HOLD_GUARD_PS  = 4
 
