@@ -59,6 +59,17 @@ FORMAT_NAMES    = ["legacy", "HE SU", "HE MU", "EHT"]
 IDLE, STF, WAIT, LTF, JOBS = range(5)
 FLAT_RUN        = 16
 
+# c64 of the truncation bias of the small samples, -1/2 on I and Q:
+# 64 samples of 4 antennas, 1/2 each, all on the I component
+PEDESTAL        = 128
+
+# L-SIG from the L-STF exit and from the least a64 between the short and
+# long training fields, for a plateau that is not seen
+STF_TO_LSIG     = 151
+DIP_TO_LSIG     = 97
+EDGE_GATE       = 4
+FALLBACK_SPAN   = 64
+
 # Job kinds, in posting order
 JOB_LTF, JOB_LSIG, JOB_RLSIG, JOB_SIGA1, JOB_SIGA2 = range(5)
 JOB_NAMES       = ["LTF", "LSIG", "RLSIG", "SIGA1", "SIGA2"]
@@ -434,7 +445,7 @@ class Subchannel:
         self.last_cycle = None
         self.c16 = [0, 0]
         self.p16 = 0
-        self.c64 = [0, 0]
+        self.c64 = [-PEDESTAL, 0]
         self.state = IDLE
         self.run = 0
         self.c16_lat = (0, 0)
@@ -445,6 +456,9 @@ class Subchannel:
         self.flat = 0
         self.peak = 0
         self.stf_end = 0
+        self.dip = 0
+        self.dip_level = 0
+        self.fallback = 0
         self.rssi = 0
         self.detect_index = 0
         self.packet = None
@@ -617,6 +631,7 @@ class Receiver:
             if 2 * a16 <= p16:
                 sub.state, sub.run = WAIT, 0
                 sub.stf_end = n
+                sub.dip, sub.dip_level = n, a64
             elif sub.run == 200:
                 sub.state, sub.run = IDLE, 0
 
@@ -625,10 +640,13 @@ class Receiver:
                 sub.state, sub.run, sub.flat = LTF, 0, 0
                 sub.peak = a64
                 sub.c64_lat = tuple(sub.c64)
+                sub.fallback = min(sub.stf_end + STF_TO_LSIG, sub.dip + DIP_TO_LSIG)
+            elif a64 <= sub.dip_level:
+                sub.dip, sub.dip_level = n, a64
 
         elif sub.state == LTF:
             armed = sub.flat == FLAT_RUN
-            edge = change + change_prev > sub.peak >> 6
+            edge = change + change_prev > sub.peak >> 6 and n - 1 >= sub.fallback - EDGE_GATE
             if change <= sub.peak >> 7:
                 sub.flat = min(sub.flat + 1, FLAT_RUN)
             elif not armed:
@@ -643,7 +661,10 @@ class Receiver:
                     sub.c64_lat = tuple(sub.c64)
                 if 2 * a64 < sub.peak:
                     sub.state, sub.run = JOBS, 0
-                    self.timing_found(sub, n, n - 32)
+                    if 0 < n - sub.fallback <= FALLBACK_SPAN:
+                        self.timing_found(sub, n, sub.fallback)
+                    else:
+                        self.timing_found(sub, n, n - 32)
                 elif sub.run == 200:
                     sub.state, sub.run = IDLE, 0
 
