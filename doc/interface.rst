@@ -228,8 +228,8 @@ packet and the color and UL flag of its signal field (0 where there is none or
 where the field failed its CRC). LAST_INFO and the hit count of a verdict are
 written before its byte appears on ``casc_out``. TIMING and CFO are written
 when a packet's timing is found, within 800 cycles after the beat of the
-sample that ends the detector's LTF state (n_ref + 1, or n_ref + 32 after
-the half-maximum exit). EXTRA_SOFT1 and EXTRA_SOFT2 are written once by
+sample that ends the detector's LTF state (n_ref + 1 after the edge exit,
+n_ref + 1 to n_ref + 64 after the half-maximum exit). EXTRA_SOFT1 and EXTRA_SOFT2 are written once by
 every SIGA1 and SIGA2 job, within 800 cycles after the beat of the last
 sample of its window (n_ref + 235 or n_ref + 315), so a read returns the
 value of one job. A STATUS bit that

@@ -117,7 +117,8 @@ Samples older than index 0 (before the first sample after reset) read as 0.
 ----------------
 
 For every new sample n, the detector reads samples n-16, n-32, n-64 and n-128
-from its buffer and updates three running sums, starting from 0 at reset::
+from its buffer and updates three running sums. c16 and p16 start from 0 at
+reset, and c64 from (-128, 0)::
 
    c16[n] = c16[n-1] + sum_a ( r_a[n] * conj(r_a[n-16])  - r_a[n-16] * conj(r_a[n-32]) )
    p16[n] = p16[n-1] + sum_a ( |r_a[n]|^2 - |r_a[n-16]|^2 )
@@ -127,6 +128,12 @@ with ``x * conj(y) = (xI*yI + xQ*yQ, xQ*yI - xI*yQ)`` and
 ``|x|^2 = xI^2 + xQ^2``. The sums are exact: c16 fits 24 bits per component,
 p16 fits 23 bits and c64 fits 26 bits per component. The magnitudes used below
 are the L1 norms ``a16 = |c16.I| + |c16.Q|`` and ``a64 = |c64.I| + |c64.Q|``.
+
+Taking the top byte truncates, which lowers each I and Q value by half an
+LSB on average. Over noise of an LSB or more that adds 1/2 to every term of
+c64 on I, and 128 over its 64 samples and four antennas. The start value
+of c64 cancels this offset for good, which matters for weak packets, whose
+c64 is only a few hundred.
 
 5.2 Packet state
 ----------------
@@ -141,21 +148,25 @@ the running sums of sample n have been updated. ``run`` counts samples.
    ========= ========================================================= ==================================================
    IDLE      if 2*a16 > p16 and p16 >= MIN_POWER, run += 1,            STF when run reaches 32, latching c16_lat = c16
              else run = 0                                              and p16_lat = p16 of this sample (RSSI, 5.4)
-   STF       run += 1                                                  WAIT when 2*a16 <= p16, with stf_end = n;
+   STF       run += 1                                                  WAIT when 2*a16 <= p16, with stf_end = n,
+                                                                       dip = n and dip_a64 = a64;
                                                                        IDLE when run reaches 200
-   WAIT      none                                                      LTF when n = stf_end + 96, with M = a64,
-                                                                       c64_lat = c64 and flat = 0
-   LTF       d = abs(D.I) + abs(D.Q), D = c64[n] - c64[n-1];           JOBS when flat was 16 and d[n] + d[n-1] > M >> 6,
-             flat += 1 if d <= M >> 7, else flat = 0, until            with n_ref = n - 1 (edge exit); JOBS when
-             flat is 16, then flat holds; run += 1; unless             2*a64 < M, with n_ref = n - 32 (either way,
-             the edge exit is taken: if a64 > M: M = a64 and           carrier offset 5.3 and LTF job posted);
-             c64_lat = c64                                             IDLE when run reaches 200
+   WAIT      if a64 <= dip_a64: dip = n and dip_a64 = a64              LTF when n = stf_end + 96, with M = a64,
+                                                                       c64_lat = c64, flat = 0 and
+                                                                       F = min(stf_end + 151, dip + 97)
+   LTF       d = abs(D.I) + abs(D.Q), D = c64[n] - c64[n-1];           JOBS when flat was 16, d[n] + d[n-1] > M >> 6
+             flat += 1 if d <= M >> 7, else flat = 0, until            and n - 1 >= F - 4, with n_ref = n - 1 (edge
+             flat is 16, then flat holds; run += 1; unless             exit); JOBS when 2*a64 < M, with n_ref = F if
+             the edge exit is taken: if a64 > M: M = a64 and           0 < n - F <= 64, else n_ref = n - 32 (either
+             c64_lat = c64                                             way, carrier offset 5.3 and LTF job posted);
+                                                                       IDLE when run reaches 200
    JOBS      post the jobs of Table 3 in turn, until the last one      IDLE when n - n_ref, modulo 2^16, reaches or
              or an abort                                               passes 320 + HOLD_OFF
    ========= ========================================================= ==================================================
 
-``run`` is cleared on every state change. In LTF the edge exit is tested
-first, with M and flat as they stood before the sample, and a sample that
+``run`` is cleared on every state change. The WAIT action is not taken at the sample that ends
+the state. Indices and their differences are taken modulo 2^16. In LTF the
+edge exit is tested first, with M and flat as they stood before the sample, and a sample that
 takes it leaves M and c64_lat unchanged. Otherwise a sample that raises M
 cannot end the state. When an end condition and the limit of 200 samples
 meet on one sample, the end condition is taken. MIN_POWER and
@@ -172,10 +183,27 @@ the carrier offset. The first sample of L-SIG breaks the repetition and
 raises d to about the mean power of one sample (M >> 6), so the edge exit
 is taken at that sample or the next and n_ref lands one sample early or on
 it. The sum over two samples keeps a single noise spike on the plateau from
-ending the state. The half-maximum exit serves a plateau that noise or the
-channel breaks up. Its estimate is biased by the cross terms of L-SIG with
-the second long training symbol, by up to 19 samples on a noise-free flat
-channel.
+ending the state.
+
+The half-maximum exit serves a plateau that noise or the channel breaks up,
+which happens below about 20 dB SNR. The crossing itself is bent by the
+cross terms of L-SIG with the second long training symbol, by up to 19
+samples on a noise-free flat channel and by 30 or more at 10 dB, so it only
+marks that L-SIG has begun. The estimate then comes from F, the earlier of
+two marks that need no plateau. a64 is least where the window of c64 pairs
+the first 64 samples of the long training field with the end of the short
+one, 97 samples before L-SIG. The STF state ends about 9 samples after the
+short training field, so L-SIG starts near stf_end + 151. The two marks err
+on different packets, and the earlier one is taken because a late estimate
+costs latency and an early one only moves the window into the guard
+interval. The edge exit counts only from 3 samples before F, so that a
+noise step on the rising edge of c64 cannot end the state early. The
+reference model's sweep over every LENGTH and four formats gives -7 to +2,
+-8 to +3 and -11 to +6 samples for packets 16, 20 and 23 dB under the
+nominal level at a noise of 100 RMS, -6 to +1 on a flat channel at 15 dB
+and -5 to +4 on multipath channels at 20 dB. Noise-free and at 30 dB the
+edge exit still gives -1 to +1 on a flat channel and -1 to +3 on multipath
+channels.
 
 5.3 Carrier offset
 ------------------
@@ -745,6 +773,7 @@ symbol when n_ref lands one sample early, which is 200 cycles at the
 cycles, against the budget of 710. The lane takes 76 steps from its first
 input to its first output and the combiner 9 cycles to its first soft bit,
 more than the 80 cycles budgeted for both, and the decoder takes 109 cycles
-for a 52-step codeword against 108. The limit of 800 holds as long as n_ref lands no more than 3
-samples late. A weak packet whose timing the half-maximum exit finds late
-can miss it (section 5.2).
+for a 52-step codeword against 108. The limit of 800 holds under full load as long as n_ref lands no more than
+3 samples late at the 40-cycle beat and 4 at line rate. Packets 23 dB under
+the nominal level can still land up to 6 samples late (section 5.2), so
+four of them at the same sample could miss it.
