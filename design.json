@@ -37,7 +37,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 41,
-    "plusargs": ["+test=workload,line_rate,min_spacing,late_alone,late_four,lost_lsig",
+    "plusargs": ["+test=workload,line_rate,min_spacing,late_alone,late_four,lost_lsig,weak_four",
                  "+test=formats", "+test=cfo_noise,edge_exit", "+test=latency",
                  "+test=tones,extra_soft", "+test=verdict_clear", "+test=reset_main", "+test=reset_ring",
                  "+test=ring", "+test=cascade,limits,clock_stop", "+test=levels",

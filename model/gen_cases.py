@@ -698,6 +698,47 @@ def case_lost_lsig():
 
 
 # ==============================================================================
+# Weak packets judged as sent
+# ==============================================================================
+
+# Format, L-SIG LENGTH and level in dB from nominal of each packet, by group and
+# subchannel. Each LENGTH is one whose L-SIG moved the half-maximum exit 10 or
+# more samples late, before that exit took L-SIG from the training fields.
+WEAK_PLAN       = [[(FORMAT_HE_SU, 1198, -18.0), (FORMAT_HE_MU, 2144, -20.0),
+                    (FORMAT_EHT, 840, -22.0), (FORMAT_LEGACY, 3421, -23.0)],
+                   [(FORMAT_EHT, 3753, -23.0), (FORMAT_HE_SU, 2632, -21.5),
+                    (FORMAT_HE_MU, 3689, -19.0), (FORMAT_HE_MU, 1169, -21.0)]]
+
+
+def case_weak_four():
+    case = Case("weak_four", 120, (len(WEAK_PLAN) * SENT_PITCH + 200) / SAMPLES_PER_US,
+                "Two groups in which the four subchannels carry packets that start at the "
+                "same sample index, at line rate with the beats of subchannels 0 to 3 in "
+                "consecutive cycles. The packets lie 18 to 23 dB under the nominal level, "
+                f"over the noise floor of RMS {LEVELS_NOISE} of the levels case, and ring "
+                f"group 0 also writes DETECT with MIN_POWER {LEVELS_MIN_POWER}. Group 1 holds "
+                "an HE SU, HE MU, EHT and legacy packet, group 2 an EHT, HE SU and two HE MU "
+                "packets, each with an L-SIG LENGTH of its own. At these levels the plateau "
+                "of c64 is not seen. Each LENGTH is one whose L-SIG moved the half-maximum "
+                "exit 10 or more samples late, so a timing estimate that takes L-SIG from "
+                "that exit misses the bound or the class. Flat channels with no carrier "
+                "offset, own color. Each verdict must give the class and format of its "
+                "packet as sent within 800 cycles of the last sample of the deciding "
+                "symbol as sent.",
+                noise_rms=LEVELS_NOISE, offsets=(0, 1, 2, 3))
+    case.judge_sent = True
+    case.groups[0].append((model.CMD_REG_WRITE, model.REG_DETECT,
+                           (model.DETECT_RESET & ~0xFFFF) | LEVELS_MIN_POWER))
+    for group, plan in enumerate(WEAK_PLAN):
+        start = SENT_FIRST + group * SENT_PITCH
+        for subchannel, (fmt, length, level) in enumerate(plan):
+            spec = PacketSpec(fmt, color=OWN_COLOR, ul=group & 1, data_symbols=2,
+                              lsig_length=length)
+            case.add(subchannel, spec, start=start, level_db=level, cfo=0.0, channel="flat")
+    return case
+
+
+# ==============================================================================
 # EXTRA_SOFT reads
 # ==============================================================================
 
@@ -956,15 +997,15 @@ def reset_ring_case():
 
 CASES = ["workload", "formats", "cfo_noise", "latency", "tones", "acs", "reset_main",
          "reset_ring", "levels", "limits", "line_rate", "min_spacing", "late_alone", "late_four",
-         "lost_lsig", "extra_soft", "edge_exit"]
+         "lost_lsig", "weak_four", "extra_soft", "edge_exit"]
 
 BUILDERS = {"workload": case_workload, "formats": case_formats, "cfo_noise": case_cfo_noise,
             "latency": latency_case, "tones": case_tones, "acs": case_acs,
             "reset_main": reset_main_case, "reset_ring": reset_ring_case,
             "levels": case_levels, "limits": case_limits, "line_rate": case_line_rate,
             "min_spacing": case_min_spacing, "late_alone": case_late_alone,
-            "late_four": case_late_four, "lost_lsig": case_lost_lsig, "extra_soft": case_extra_soft,
-            "edge_exit": case_edge_exit}
+            "late_four": case_late_four, "lost_lsig": case_lost_lsig, "weak_four": case_weak_four,
+            "extra_soft": case_extra_soft, "edge_exit": case_edge_exit}
 
 
 def check_quiet(case, receiver):
@@ -1105,9 +1146,9 @@ def write_readme(directory, summaries):
     lines += wrap_text(
         f"Ring group 0 sets OWN to color {OWN_COLOR}, segment {SEGMENT} and ownership 1, and "
         f"LEVELS to 0x{LEVELS:08X} (NON_SRG_LEVEL {NON_SRG_LEVEL} dBm, RSSI_OFFSET "
-        f"{RSSI_OFFSET} dBm). DETECT keeps its reset value except in the levels case. The "
-        "table entries written are "
-        "listed in the following table. Colors " + ", ".join(str(c) for c in UNKNOWN_COLORS[:-1])
+        f"{RSSI_OFFSET} dBm). DETECT keeps its reset value except in the levels, extra_soft "
+        "and weak_four cases. The table entries written are listed in the following table. "
+        "Colors " + ", ".join(str(c) for c in UNKNOWN_COLORS[:-1])
         + f" and {UNKNOWN_COLORS[-1]} have no entry and give UNKNOWN_COLOR.")
     lines += ["",
               ".. table:: Color table entries of group 0",

@@ -3505,6 +3505,7 @@ module opd_tb;
         "late_alone":    run_sent("late_alone");
         "late_four":     run_sent("late_four");
         "lost_lsig":     run_sent("lost_lsig");
+        "weak_four":     run_sent("weak_four");
         "extra_soft":    run_extra_soft();
         "edge_exit":     run_edge_exit();
         default:         fail($sformatf("no test named %s", test_name));
