@@ -36,7 +36,7 @@
     "files": ["tb/opd_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 41,
+    "seconds": 42,
     "plusargs": ["+test=workload,line_rate,min_spacing,late_alone,late_four,lost_lsig,weak_four",
                  "+test=formats", "+test=cfo_noise,edge_exit", "+test=latency",
                  "+test=tones,extra_soft", "+test=verdict_clear", "+test=reset_main", "+test=reset_ring",
