@@ -128,8 +128,8 @@ Table 1 lists every finding with the test or run that covers it.
    * - S8
      - At 20 dB on a flat channel the half-maximum crossing puts n_ref 7 samples early to 11 late, so with 4 samples of early start a late estimate takes part of the next symbol into the window.
      - medium
-     - Fixed. The cross terms of L-SIG with the second long training symbol bend the falling edge by an amount that L-SIG's content sets (-10 to +19 samples on a noise-free flat channel over every LENGTH), and a late estimate gave late and wrong verdicts. The LTF state now ends where the one-sample change of c64 leaves its plateau (specification 5.2), with n_ref one sample early when the edge is found at once.
-     - Timing sweep of the reference model over every LENGTH and four formats (run r21): -1 to +1 on a flat channel noise-free, at 30 and 20 dB; -1 to +3 on multipath channels noise-free and at 30 dB. Still open: at 20 dB on multipath 0.5 to 0.7% of estimates and at 15 dB on a flat channel 4% fall outside -2 to +3 (-16 to +15), where a late one can break the latency bound under full load. At the ``levels`` run's noise (RMS 100 against the nominal 4096, so about 16, 12 and 9 dB for packets 16, 20 and 23 dB under nominal) the estimate spreads over -15 to +12, -16 to +24 and -12 to +30 samples (run r21, 400 packets each). The ``levels`` run's HE MU packet 22 dB under nominal is such a case: its verdict comes 852 cycles after RL-SIG, against 800, open as a goal of the sign-off configuration. Bench runs of the late-timing cases check class and latency against the packets as sent
+     - Fixed in two steps. The cross terms of L-SIG with the second long training symbol bend the falling edge by an amount that L-SIG's content sets (-10 to +19 samples on a noise-free flat channel over every LENGTH), and a late estimate gave late and wrong verdicts, so the LTF state ends where the one-sample change of c64 leaves its plateau (specification 5.2). Below about 20 dB SNR the plateau is not seen, and the crossing then only marks that L-SIG has begun. n_ref then comes from the earlier of the L-STF exit plus 151 and the least a64 of the WAIT state plus 97, and c64 starts at -128 on I to cancel the truncation offset (specification 5.1 and 5.2).
+     - Timing sweep of the reference model over every LENGTH and four formats. With the plateau edge alone: -1 to +1 on a flat channel noise-free, at 30 and 20 dB, -1 to +3 on multipath channels noise-free and at 30 dB, but -16 to +15 at 15 dB flat, -15 to +12 at 20 dB multipath, and -17 to +21, -17 to +31 and -16 to +102 for packets 16, 20 and 23 dB under nominal at the ``levels`` run's noise (RMS 100). With the fallback mark: the same at high SNR, -6 to +1 at 15 dB flat, -5 to +4 at 20 dB multipath, and -7 to +2, -8 to +3 and -11 to +6 under nominal. Bench runs ``weak_four`` (eight weak packets on four subchannels, judged as sent) and ``levels``. Still open: under full load the 800-cycle bound allows only 3 samples late at the 40-cycle beat, and 23 dB under nominal the estimate reaches +6
    * - S9
      - Truncating samples to their top byte adds a -0.5 LSB offset that correlates at every lag, so quiet noise below about 250 RMS triggers a false detection about every 1000 samples at the reset MIN_POWER of 64.
      - low
