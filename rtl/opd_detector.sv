@@ -62,6 +62,13 @@ module opd_detector (
   localparam logic [15:0] JOBS_SAMPLES  = 16'd320;
   localparam logic [7:0]  LTF_START     = 8'd68;
   localparam logic [7:0]  JOB_SPACING   = 8'd80;
+  localparam logic [25:0] PEDESTAL      = 26'd128;
+  localparam logic [15:0] STF_TO_LSIG   = 16'd151;
+  localparam logic [15:0] DIP_TO_LSIG   = 16'd97;
+  localparam logic [5:0]  STF_LEAD      = 6'(STF_TO_LSIG - WAIT_SAMPLES);
+  localparam logic [5:0]  DIP_LEAD      = 6'(DIP_TO_LSIG - WAIT_SAMPLES);
+  localparam logic [15:0] EDGE_GATE     = 16'd4;
+  localparam logic [15:0] FALLBACK_SPAN = 16'd64;
 
   // ---------------------------------------------------------------------------
   // Pending sample queue
@@ -449,9 +456,11 @@ module opd_detector (
     end
   end
 
+  // c64.I starts at -128, which cancels the +128 that truncating the
+  // samples to their top byte adds over 64 samples of four antennas
   always_ff @(posedge c64_clk) begin
     if (!rst_n) begin
-      c64_i <= '0;
+      c64_i <= -PEDESTAL;
       c64_q <= '0;
     end else begin
       c64_i <= sum_i;
@@ -491,8 +500,10 @@ module opd_detector (
   logic                 peak_rise;
   logic                 peak_fall;
   logic                 edge_seen;
+  logic                 edge_open;
   logic                 flat_seen;
   logic                 wait_done;
+  logic                 fallback_near;
   logic                 jobs_done;
   logic [2:0]           due_level;
 
@@ -538,14 +549,16 @@ module opd_detector (
   end
 
   always_ff @(posedge sample_clk) begin
-    correlated <= {a16, 1'b0} > {3'd0, p16};
-    powered    <= p16 >= {7'd0, min_power};
-    peak_rise  <= a64 > peak;
-    peak_fall  <= {a64, 1'b0} < {1'b0, peak};
-    edge_seen  <= 22'(change) + 22'(change_prev) > 22'(peak[26:6]);
-    flat_seen  <= change <= 21'(peak[26:7]);
-    wait_done  <= relative >= WAIT_SAMPLES;
-    jobs_done  <= relative >= JOBS_SAMPLES + 16'(hold_off);
+    correlated    <= {a16, 1'b0} > {3'd0, p16};
+    powered       <= p16 >= {7'd0, min_power};
+    peak_rise     <= a64 > peak;
+    peak_fall     <= {a64, 1'b0} < {1'b0, peak};
+    edge_seen     <= 22'(change) + 22'(change_prev) > 22'(peak[26:6]);
+    edge_open     <= $signed(relative) > -$signed(EDGE_GATE);
+    flat_seen     <= change <= 21'(peak[26:7]);
+    wait_done     <= relative >= WAIT_SAMPLES;
+    fallback_near <= (relative != 16'd0) && (relative <= FALLBACK_SPAN);
+    jobs_done     <= relative >= JOBS_SAMPLES + 16'(hold_off);
     if (relative >= 16'd315) begin
       due_level <= 3'd5;
     end else if (relative >= 16'd235) begin
@@ -590,18 +603,28 @@ module opd_detector (
   logic                 edge_start;
   logic [2:0]           due_count;
   logic                 coarse_start;
+  logic                 stf_exit;
+  logic                 wait_end;
   logic                 fine_start;
   logic                 peak_load;
+  logic                 dip_load;
+  logic                 n_ref_load;
+  logic [5:0]           dip_lead;
+  logic [15:0]          n_ref_step;
   logic                 peak_clk;
   logic                 stf_end_clk;
   logic                 n_ref_clk;
 
   assign run_next     = run + 8'd1;
   assign coarse_start = eval_last & (state == IDLE) & correlated & powered & (run_next == DETECT_RUN);
+  assign stf_exit     = eval_last & (state == STF) & ~correlated;
+  assign wait_end     = eval_last & (state == WAIT) & wait_done;
   assign armed        = flat == FLAT_RUN;
-  assign edge_start   = eval_last & (state == LTF) & armed & edge_seen;
+  assign edge_start   = eval_last & (state == LTF) & armed & edge_seen & edge_open;
   assign fine_start   = edge_start | (eval_last & (state == LTF) & ~peak_rise & peak_fall);
-  assign peak_load    = eval_last & (((state == WAIT) & wait_done) | ((state == LTF) & peak_rise & ~edge_start));
+  assign peak_load    = wait_end | (eval_last & (state == LTF) & peak_rise & ~edge_start);
+  assign dip_load     = stf_exit | (eval_last & (state == WAIT) & ~wait_done & ~peak_rise);
+  assign n_ref_load   = wait_end | edge_start | (fine_start & ~fallback_near);
   assign detection    = coarse_start;
 
   always_ff @(posedge sample_clk) begin
@@ -669,14 +692,14 @@ module opd_detector (
 
   opd_clock_gate u_cg_stf_end (
     .clk         (clk),
-    .enable      (eval_last & (state == STF) & ~correlated),
+    .enable      (stf_exit),
     .test_enable (scan_en),
     .gated_clk   (stf_end_clk)
   );
 
   opd_clock_gate u_cg_n_ref (
     .clk         (clk),
-    .enable      (fine_start),
+    .enable      (n_ref_load),
     .test_enable (scan_en),
     .gated_clk   (n_ref_clk)
   );
@@ -685,9 +708,14 @@ module opd_detector (
     stf_end <= head_index;
   end
 
-  // An edge found at the first sample of L-SIG puts n_ref one sample early
+  // n_ref takes the fallback at the end of WAIT and holds it through LTF,
+  // so relative there counts from the fallback, and a half-maximum exit
+  // near it leaves n_ref alone. An edge found at the first sample of L-SIG
+  // puts n_ref one sample early.
+  assign n_ref_step = (state == WAIT) ? 16'(dip_lead) : (edge_start ? -16'd1 : -16'd32);
+
   always_ff @(posedge n_ref_clk) begin
-    n_ref <= head_index - (edge_start ? 16'd1 : 16'd32);
+    n_ref <= head_index + n_ref_step;
   end
 
   always_ff @(posedge sample_clk) begin
@@ -698,15 +726,26 @@ module opd_detector (
     end
   end
 
+  // During WAIT, peak holds the least a64 since the L-STF exit, and
+  // dip_lead the fallback min(stf_end + 151, dip + 97) less the last WAIT
+  // sample, stf_end + 96. dip_lead shares the peak's clock, and its loads
+  // after WAIT go unread.
   opd_clock_gate u_cg_peak (
     .clk         (clk),
-    .enable      (peak_load),
+    .enable      (peak_load | dip_load),
     .test_enable (scan_en),
     .gated_clk   (peak_clk)
   );
 
   always_ff @(posedge peak_clk) begin
     peak <= a64;
+    if (state != WAIT) begin
+      dip_lead <= DIP_LEAD;
+    end else if (relative[6:0] < 7'(STF_LEAD - DIP_LEAD)) begin
+      dip_lead <= relative[5:0] + DIP_LEAD;
+    end else begin
+      dip_lead <= STF_LEAD;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -752,7 +791,7 @@ module opd_detector (
   // c64_lat is held in the CORDIC vector itself, already turned into the
   // right half plane. Every peak load falls in WAIT or LTF, after the coarse
   // angle is done and before the fine one starts, so a fine start only
-  // clears the step.
+  // clears the step. The dip loads of peak leave the vector alone.
   logic                 cordic_load;
   logic                 cordic_add;
   logic                 cordic_last;
