@@ -135,8 +135,28 @@ class Case:
         packet.spread = spread
         packet.paths = paths
         packet.noise_rms = noise_rms
+        return self.place(packet)
+
+    def resend(self, packet):
+        """Send a packet again at the cursor, same waveform through the same channel."""
+        subchannel = packet.subchannel
+        assert self.fits(subchannel, packet.spec), \
+            f"{self.name}: no room to resend the packet at sample {packet.n0}"
+        again = TxPacket(subchannel, self.cursor[subchannel], packet.spec, packet.amplitude,
+                         packet.cfo)
+        again.seed = packet.seed
+        again.channel = packet.channel
+        again.spread = packet.spread
+        again.paths = packet.paths
+        again.noise_rms = packet.noise_rms
+        again.resent = packet
+        return self.place(again)
+
+    def place(self, packet):
+        subchannel = packet.subchannel
         self.tx[subchannel].append(packet)
-        self.cursor[subchannel] = max(start + PACKET_PITCH, start + spec.samples() + PACKET_GAP)
+        self.cursor[subchannel] = max(packet.start + PACKET_PITCH,
+                                      packet.start + packet.spec.samples() + PACKET_GAP)
         return packet
 
     def skip_to(self, subchannel, sample):
@@ -455,14 +475,16 @@ def case_tones():
 
 
 def case_acs():
-    case = Case("acs", 105, 200,
+    case = Case("acs", 105, 220,
                 "Low signal-to-noise ratio (2 to 6 dB) through a two-path channel shared by "
                 "the four antennas, so that strong tones give soft bits at the limit of 15 "
                 "while faded tones carry errors. Every third packet is an HE or EHT packet "
                 "whose HE-SIG-A or U-SIG symbols are sent 12 dB above its preamble, with the "
                 "noise floor lowered to 14 dB under the preamble for its duration, so that "
                 "all 104 soft bits saturate and the decoder meets the largest candidate "
-                "difference that its metric allows (60).",
+                "difference that its metric allows (60). Subchannel 0 sends its first such "
+                "packet twice in a row, the same waveform through the same channel, so that "
+                "the second verdict repeats the first. The generator stops if the two differ.",
                 noise_rms=NOMINAL_RMS * 10 ** (-4 / 20), offsets=(7, 20, 34, 47))
     for subchannel in range(4):
         count = subchannel
@@ -474,7 +496,10 @@ def case_acs():
                 spec.signal_gain = 4.0
                 if not case.fits(subchannel, spec):
                     break
-                case.add(subchannel, spec, level_db=-6, channel="flat", noise_rms=NOISE_FLOOR)
+                packet = case.add(subchannel, spec, level_db=-6, channel="flat",
+                                  noise_rms=NOISE_FLOOR)
+                if subchannel == 0 and count == 3:
+                    case.resend(packet)
                 continue
             spec = case.random_spec(formats=(FORMAT_HE_SU, FORMAT_HE_MU, FORMAT_EHT,
                                              FORMAT_LEGACY), weights=(2, 2, 2, 1))
@@ -482,6 +507,8 @@ def case_acs():
                 break
             case.add(subchannel, spec, level_db=float(case.rng.uniform(-2, 2)),
                      channel="shared", spread=5.0, paths=2)
+    assert any(hasattr(packet, "resent") for packet in case.tx[0]), \
+        "acs: subchannel 0 sends no packet twice"
     return case
 
 
@@ -1008,6 +1035,25 @@ BUILDERS = {"workload": case_workload, "formats": case_formats, "cfo_noise": cas
             "extra_soft": case_extra_soft, "edge_exit": case_edge_exit}
 
 
+def check_resent(case, receiver):
+    """A resent packet must repeat the verdict before it on its subchannel."""
+    for subchannel in range(4):
+        verdicts = [v for v in receiver.verdicts if v.subchannel == subchannel]
+        for packet in case.tx[subchannel]:
+            first = getattr(packet, "resent", None)
+            if first is None:
+                continue
+            first, second = first.verdict, packet.verdict
+            assert first is not None and second is not None, \
+                f"{case.name}: a resent packet on subchannel {subchannel} has no verdict"
+            index = verdicts.index(second)
+            assert index > 0 and verdicts[index - 1] is first, \
+                f"{case.name}: another verdict falls between a packet and its resend"
+            assert first.byte() & 0x7F == second.byte() & 0x7F != 0, \
+                f"{case.name}: subchannel {subchannel} resent packet gives " \
+                f"{second.byte() & 0x7F:02X} after {first.byte() & 0x7F:02X}"
+
+
 def check_quiet(case, receiver):
     """No detection or classification may fall where a ring group is landing."""
     for cycle, kind, argument in case.events:
@@ -1027,6 +1073,7 @@ def generate(name, directory):
     prefix = case.write(directory)
     receiver = attach_expectations(case, prefix)
     check_quiet(case, receiver)
+    check_resent(case, receiver)
     if name == "limits":
         check_limits(case, receiver)
     if name == "extra_soft":
