@@ -2755,11 +2755,11 @@ module opd_tb;
     end
   endfunction
 
-  // A case with a packet that repeats the verdict of the one before it on its
-  // subchannel, then on every subchannel a constant signal, which is periodic
-  // in 16 samples. It is detected, clearing the verdict byte left by the case,
-  // holds STF until its run of 200 ends and is detected again at once, with
-  // no verdict standing.
+  // The acs case, whose subchannel 0 sends one packet twice so that its
+  // verdict repeats the one before it, then on every subchannel a constant
+  // signal, which is periodic in 16 samples. It is detected, clearing the
+  // verdict byte left by the case, holds STF until its run of 200 ends and is
+  // detected again at once, with no verdict standing.
   task automatic run_verdict_clear();
     int clears_before;
     int quiet_before;
