@@ -38,6 +38,8 @@ cell area without macros.
    r19    b4b594c   GDS, signoff +5.9      0.0       +4.2     0         7 / pass  15,506      ``r19_rebuild``
    r20    cb03df4   release      +6.1      0.0       +4.7     0         0 / pass  15,506      ``r20_rebuild``
    r21    449dfda   GDS, signoff +4.9      0.0       +6.0     0         0 / pass  16,278      ``r21_detector``
+   r22    5b44c60   GDS, signoff +4.9      0.0       +2.1     0         0 / pass  16,278      ``r22_east``
+   r23    cd41ace   global route +9.1      0.0       +3.1     0         n/a       n/a         ``r22_east``
    ====== ========= ============ ========= ========= ======== ========= ========= =========== =====================
 
 Note 1: r01 placed an intermediate RTL between commits c9753da and 172404b
@@ -116,3 +118,11 @@ mirrors the cells beside such a marker, and the fifth attempt routed
 clean. Its sign-off run gave SIGNOFF OPEN, on the latency goal alone, and
 two project checks of the cascade's east side failed (241.9 ps against
 the 200 ps target; record ``r21_detector``).
+
+Note 13: r22 continues the build of r21 from its detailed route
+(``make -o build/opd/5_2_route.odb final views``) with the flow of commit
+5b44c60, which keeps the casc_out flops out of the ECO's hold repair by Vt
+swaps and trims their inverters and output buffers in the cascade stage.
+Its RTL is still that of commit 449dfda. r23 is a forecast of the current
+RTL (commit cd41ace) from an empty build folder to global routing; its
+cell area was not read. Both are in the record ``r22_east``.

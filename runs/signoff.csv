@@ -9,10 +9,10 @@ opd,core_area_um2,43309.2
 opd,die_area_um2,43535.6
 opd,excepted_endpoints,680
 opd,exceptions,14
-opd,hold_slack_ns,0.005999
+opd,hold_slack_ns,0.002066
 opd,max_delays_ns,0.941
 opd,period_ns,0.941
-opd,power_mw,81.7685
+opd,power_mw,81.77
 opd,setup_slack_ns,0.004912
 opd,synth_cells,118842
 opd,timed_endpoints,64596

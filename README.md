@@ -10,92 +10,52 @@ record that passes west to east through every instance. The block is one hard
 macro in ASAP7 with seven SRAM macros, targeted at 1.0625 GHz (941 ps) at the
 SS corner.
 
-![Routed layout](runs/r21_detector/routed.png)
+![Routed layout](runs/r22_east/routed.png)
 
-*Final layout of run r21, the current RTL (commit `449dfda`) after the ECO
-and cascade stages (die 186.624 x 233.280 um), drawn from its GDS by `make
-routed-picture`: M3 to M7 in colour, SRAM macros in dark grey.*
+*Final layout of run r22 (RTL of commit `449dfda`, flow of commit
+`5b44c60`) after the ECO and cascade stages (die 186.624 x 233.280 um),
+drawn from its GDS by `make routed-picture`: M3 to M7 in colour, SRAM
+macros in dark grey.*
 
 ## Status
 
 **Release 1.1 is commit `cb03df4`**, signed off at level `opd` in run
 r20 (SIGNOFF PASS, record `runs/r20_rebuild/record.rst`). It is the last
-signed-off layout, but not of the current RTL: commit `449dfda` repairs
-two faults of its RTL.
+signed-off layout, but not of the current RTL.
 
-**The current RTL is laid out (run r21) but not signed off.** The figures
-in this section and in the targets table come from
-run r21 (record `runs/r21_detector/record.rst`): commit `449dfda` built
-from an empty build folder to GDS and the hand-off views, with the ECO
-route of commit `acc0712`, and the sign-off run with `--record` and the
-project checks in a clean checkout of commit `acc0712` on that build.
-The sign-off run gave **SIGNOFF OPEN**: 28 checks passed, and the goals
-check is open on the one row of `signoff/pending` (below). Nine of the
-eleven project checks passed; the two of the cascade's east side failed
-(below).
+**The current RTL has no layout.** Commit `87188f9` changes the detector:
+where the plateau of c64 is not seen, n_ref comes from the earlier of the
+L-STF exit plus 151 and the least a64 of the WAIT state plus 97, and c64
+starts at -128 on I to cancel the truncation offset (Skagway-OPD design
+specification, sections 5.1 and 5.2). The reference model's sweep puts
+packets 16, 20 and 23 dB under nominal at the `levels` noise within -7 to
++2, -8 to +3 and -11 to +6 samples (-17 to +21, -17 to +31 and -16 to
++102 before). On the current RTL every bench run passes, including the new
+`weak_four` case (eight weak packets on four subchannels, 530 cycles), the
+largest latency of every run is 622 cycles and `levels` reads 327, so the
+latency goal left `signoff/pending`. Coverage is 99.86% of lines and 99.69%
+of branches, and 26 of 30 mutants and 17 of 20 in control logic were caught
+(bench README, section 3, lists one survivor as open). Run r23 took the
+current RTL to global routing: setup met (reg to reg +9.1 ps), hold +3.1
+ps, no overflow. It has not been routed in detail or signed off.
 
-Commit `449dfda` changes the detector and the combiner:
+**Last layout, run r22** (record `runs/r22_east/record.rst`): the r21
+build of commit `449dfda` from its detailed route on, with the flow of
+commit `5b44c60`. The ECO's hold repair keeps the `casc_out` flops' Vt,
+and the cascade stage trims their inverters and output buffers. The
+sign-off run gave **SIGNOFF OPEN** on the latency goal of that RTL alone
+(852 cycles, the `levels` verdict that the current RTL mends): 28 checks
+passed, setup +4.9 ps at SS, hold +2.1 ps at FF, routing and the kit's
+DRC deck pass, static drop 0.36% of VDD, 81.77 mW at TT. All eleven
+project checks pass; the cascade reads 178.1 ps east and 185.5 ps west
+against 200. The figures of this section and of the targets table come
+from runs r21 and r22 at commit `5b44c60`, as the table says.
 
-- The LTF timing estimate no longer follows L-SIG's content. The detector
-  ends its LTF state where the one-sample change of c64 leaves its plateau
-  (Skagway-OPD design specification, section 5.2), in place of the
-  half-maximum crossing of the falling edge, which landed 12 samples early
-  to 21 late on a noise-free flat channel depending on LENGTH, and gave
-  late and wrong verdicts (an HE MU packet of LENGTH 2144 took 1173 cycles
-  after HE-SIG-A2; an own-color HE SU packet of LENGTH 3421 gave
-  SIG_ERROR). The reference model's sweep over every LENGTH and four
-  formats now gives -1 to +1 samples on a flat channel noise-free, at 30
-  and at 20 dB, and -1 to +3 on multipath channels noise-free and at 30 dB.
-- EXTRA_SOFT1 and EXTRA_SOFT2 load once per job, so a read never returns
-  soft bits of two jobs (56 of 64 timed reads were mixed before, 0 after).
-
-The bench judges every verdict of the new cases against the packet as
-sent, and counts latency from the last sample of the deciding symbol as
-sent (Skagway-OPD interface specification, section 4). In the r21
-sign-off run every bench run passes, with coverage at 99.86% of lines and
-99.68% of branches and 27 of 30 mutants and 16 of 20 in control logic
-caught; the locked latency goal reads 622 cycles (four subchannels with
-one L-SIG at beats 40 cycles apart).
-
-**Open in `signoff/pending`:** the goal on the largest latency of every
-run reads 852 cycles against 800, on one verdict of the `levels` run, a
-LEGACY verdict for an HE MU packet 22 dB under the nominal level. At that
-run's noise such a packet has a signal-to-noise ratio of about 10 dB,
-where the plateau of c64 is not seen, so the half-maximum exit finds its
-timing 14 samples late (the reference model's estimate spreads over -16
-to +30 samples 20 to 23 dB under nominal, `runs/r21_detector/timing_levels.txt`).
-The same verdict misses the bound on release 1.1's RTL too. Mending it
-needs an RTL change and another layout.
-
-**Open: the cascade's east side misses its 200 ps design target.** In
-the late library at SS, `casc_out[25]` reads 241.9 ps from the mean
-clock arrival, and nine ports are over 200 ps; the west side reads
-185.5 ps. Two instances meet every slack (least 62.7 ps), but their
-output side reads 217.0 ps abutted and 218.8 ps at 1.2 mm. The ECO's
-hold repair by Vt swaps moved eleven `casc_out` flops from LVT to RVT for
-the hold of their scan-out, as their setup slack to the port budget
-allowed (four of them are among the nine ports over target); the 200 ps
-target is not in that budget, each port's inverter and output buffer are
-RVT, and the cascade stage swaps only the west side's chains. Release 1.1
-read 187.5 ps. A probe that set those four flops back to LVT and the nine
-inverters and output buffers to SLVT made the nine paths 32 to 70 ps
-faster, the worst then 178.1 ps (hold not timed; record
-`runs/r21_detector/record.rst`, section 4). A cascade stage for the east
-chains and an ECO hold repair that leaves those flops alone are the
-planned mend, not built.
-
-Layout of run r21: global routing met setup (+3.0 ps, hold +3.9 ps, no
-overflow); the detailed route (68 min, 43.2 GB) ended with one M5
-spacing marker, which the ECO stage routed again. The ECO route needed
-five attempts: it ran out of memory twice in round 3 on a reshaped trunk
-net (mended by commits `97308cc` and `15de6b8`), and two Corner Spacing
-markers on M4 that the router does not count came back unchanged after
-every round, since the router routes the same nets alike. Commit
-`acc0712` mirrors, in place, the cell nearest such a repeated marker (a
-repair buffer and an AND3 here), and the fifth attempt routed clean in
-four rounds. Sign-off figures: setup +4.9 ps at SS, hold +6.0 ps at FF and
-+12.1 ps at TT, routing and the kit's DRC deck pass, static drop 0.36% of
-VDD and 0.39% of VSS, 81.77 mW at TT.
+**Open:** a layout and sign-off of the current RTL (a rebuild from an
+empty build folder, about 4.5 h). Under full load the 800-cycle bound
+allows an estimate only 3 samples late at the 40-cycle beat, and 23 dB
+under nominal the estimate can still land 6 samples late (review finding
+S8).
 
 **Open: the trunk's rule widths do not reach the final layout.** The
 router writes every rule net that keeps its wires in the ECO route back
@@ -193,7 +153,7 @@ its record `runs/r20_rebuild/record.rst`; r13 (commit `8ed752a`) and r10
 |---|---|---|---|
 | Bench runs (RTL) | all pass | 12 of 12 runs pass (17 cases) | sign-off run r21, CI |
 | Verdict latency, workload simulation | at most 800 cycles | 622 cycles (533 at line rate) | bench runs `workload` to `lost_lsig`, r21 |
-| Verdict latency, every run | at most 800 cycles | **852 cycles, open** (one weak packet of `levels`) | sign-off run r21 (goals) |
+| Verdict latency, every run | at most 800 cycles | 622 cycles on the current RTL (`levels` 327); 852 on the RTL of r21 and r22 | bench of the current RTL; sign-off runs r21, r22 |
 | Cascade in to out | at most 3 cycles | 2 cycles | bench run `workload` |
 | Sample rate at line rate | at least 80 Msps | 80.02 Msps | bench run `workload` |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control (survivors argued equivalent in `tb/README.rst`) | sign-off run r21 |
@@ -211,7 +171,7 @@ its record `runs/r20_rebuild/record.rst`; r13 (commit `8ed752a`) and r10
 | Port registers about the mean | within 47 ps | 31.4 ps (project check), 30.2 ps (sign-off `clocks`) | r21 |
 | Global route overflow | none | 0 | r21 |
 | Setup at SS | met | +4.9 ps (-39.5 ps in the ECO stage's timing before its repair) | sign-off run r21 |
-| Hold at TT and FF | met (8 ps uncertainty) | TT +12.1 ps, FF +6.0 ps, in `func` and `shift` | sign-off run r21 |
+| Hold at TT and FF | met (8 ps uncertainty) | TT +12.1 ps, FF +6.0 ps in r21; FF +2.1 ps in r22 | sign-off runs r21, r22 |
 | Slew and capacitance | within the limits | no pin over (electrical, 13 of 13) | sign-off run r21 |
 | Routing rules, shorts, opens | none | none | sign-off run r21 |
 | DRC (kit deck) | no class beyond a stock block's | pass on 92 of the die's 456 windows; 103,136 markers in 20 rules that stock blocks break too are not judged | sign-off run r21 |
@@ -220,8 +180,8 @@ its record `runs/r20_rebuild/record.rst`; r13 (commit `8ed752a`) and r10
 | Workload power | reported | 81.77 mW at TT | sign-off run r21 |
 | Liberty against flat timing | 10 ps, early and late | within 0.75 ps at SS, TT and FF | project check r21 |
 | SDC of the views against the flow's | same slack | within 0.002 ps on every endpoint | project check r21 |
-| Cascade sides against 200 ps at SS | 200 ps each | **west 185.5 ps; east 241.9 ps, over the target, open** (r20: 185.5 and 187.5) | project check r21 |
-| Two-instance timing | met, model within 10 ps of flat | every slack met (least 62.7 ps, hold at FF abutted 65.2 ps), model within 2.3 ps; input side 175.8 ps abutted and 188.4 ps at 1.2 mm; **output side 217.0 and 218.8 ps against 200, open** | project check r21 |
+| Cascade sides against 200 ps at SS | 200 ps each | west 185.5 ps, east 178.1 ps (r21: east 241.9) | project check r22 |
+| Two-instance timing | met, model within 10 ps of flat | every slack met, model within 2.3 ps; input side 175.8 ps abutted and 188.4 ps at 1.2 mm, output side 162.1 and 162.9 ps (r21: 217.0 and 218.8) | project check r22 |
 | Detailed routing | no violation | 1 marker after iteration 10 (68 min, peak 43.2 GB at 12 threads), routed again by the ECO; the ECO's route in four rounds, no new check_drc marker at the end; the cascade stage routes nothing | r21 |
 
 Coverage gaps that remain are listed with their reasons in `tb/README.rst`,
