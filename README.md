@@ -208,10 +208,10 @@ It runs the path-metric bound, the four-state reset check and `signoff run
 signoff/opd.toml --only lock,design,bench,mutants,coverage` (8 cores) side by
 side with the flow through global placement and its checks (6 threads), and
 then `signoff run --early` on the placed database and the floorplan rule
-script side by side. It took 13.6 minutes (4 passed) on a clean clone of
-commit `714f29a` with an empty HOME, against an aim of 20, most of it the
-synthesis and the mutants, with nothing else running on the machine. The goal on the largest latency of every run is not among the
-checks that CI runs; it is open in `signoff/pending`.
+script side by side. It took 15.3 minutes (4 passed) on a clean clone of
+commit `85752c6` with an empty HOME, against an aim of 20, most of it the
+synthesis and the mutants. The goal on the largest latency of every run is
+not among the checks that CI runs.
 
 Other targets:
 
