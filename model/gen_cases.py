@@ -113,6 +113,7 @@ class Case:
         self.ppm = ppm
         self.spacing = spacing
         self.judge_sent = False
+        self.noise_seeds = None
         self.tx = [[] for _ in range(4)]
         self.groups = [config_group()]
         self.events = []
@@ -123,14 +124,14 @@ class Case:
     # ==========================================================================
 
     def add(self, subchannel, spec, start=None, level_db=0.0, cfo=None, channel="multipath",
-            spread=3.0, paths=3, noise_rms=None):
+            spread=3.0, paths=3, noise_rms=None, seed=None):
         if start is None:
             start = self.cursor[subchannel]
         if cfo is None:
             cfo = float(self.rng.uniform(-100e3, 100e3))
         amplitude = NOMINAL_RMS * 10 ** (level_db / 20)
         packet = TxPacket(subchannel, start, spec, amplitude, cfo)
-        packet.seed = int(self.rng.integers(1 << 31))
+        packet.seed = int(self.rng.integers(1 << 31)) if seed is None else seed
         packet.channel = channel
         packet.spread = spread
         packet.paths = paths
@@ -195,6 +196,8 @@ class Case:
                 waveform = packet.spec.waveform(rng)
                 if packet.channel == "flat":
                     taps = packets.flat_channel(rng)
+                elif packet.channel == "gain":
+                    taps = packets.gain_channel(rng)
                 elif packet.channel == "shared":
                     single = packets.multipath(rng, spread=packet.spread, paths=packet.paths,
                                                antennas=1)[0]
@@ -202,7 +205,10 @@ class Case:
                 else:
                     taps = packets.multipath(rng, spread=packet.spread, paths=packet.paths)
                 stream.add(packet.start, waveform, taps, packet.amplitude, packet.cfo)
-            result.append(stream.quantize(self.rng))
+            if self.noise_seeds is None:
+                result.append(stream.quantize(self.rng))
+            else:
+                result.append(stream.quantize(np.random.default_rng(self.noise_seeds[subchannel])))
         return result
 
     def beat_schedule(self):
@@ -765,6 +771,73 @@ def case_weak_four():
     return case
 
 
+# Weak packets whose timing estimate the fallback marks of stf_end and the
+# dip of a64 alone put late. Each subchannel's channel and noise come from a
+# seed of its own, chosen from a search over seeds with the detector of
+# design specification 5.2 as it stood before the fall mark: in weak_late_four
+# those marks put n_ref 5, 5, 5 and 6 samples after the first sample of L-SIG,
+# and in weak_late_alone 33 samples after it.
+WEAK_LATE_LENGTH = 734
+WEAK_LATE_LEVEL  = -23.0
+WEAK_LATE_CFO    = 120e3
+WEAK_LATE_SEEDS  = (2447, 100141, 200431, 301463)
+ALONE_LATE_LENGTH = 3421
+ALONE_LATE_LEVEL  = -26.0
+ALONE_LATE_CFO    = 50e3
+ALONE_LATE_SEED   = 4972
+WEAK_LATE_SAMPLES = 1400
+
+
+def weak_late_case(name, seed, description, spacing):
+    case = Case(name, seed, WEAK_LATE_SAMPLES / SAMPLES_PER_US,
+                description + f" Each antenna has a complex gain of magnitude 0.4 to 1.5 "
+                "with a random phase, and about 30% of antennas a second tap of magnitude up "
+                f"to 0.25, 1 to 3 samples later, under a noise of RMS {LEVELS_NOISE}; ring "
+                f"group 0 writes DETECT with MIN_POWER {LEVELS_MIN_POWER}. Own color. Each "
+                "verdict must give the class and format of its packet as sent within 800 "
+                "cycles of the last sample of the deciding symbol as sent.",
+                noise_rms=LEVELS_NOISE, offsets=(0, 1, 2, 3), spacing=spacing)
+    case.judge_sent = True
+    case.groups[0].append((model.CMD_REG_WRITE, model.REG_DETECT,
+                           (model.DETECT_RESET & ~0xFFFF) | LEVELS_MIN_POWER))
+    return case
+
+
+def case_weak_late_four():
+    case = weak_late_case(
+        "weak_late_four", 121,
+        f"One HE MU PPDU with L-SIG LENGTH {WEAK_LATE_LENGTH} on all four subchannels at the "
+        f"same sample index, {-WEAK_LATE_LEVEL:g} dB under the nominal level, with beats 40 "
+        "cycles apart and those of subchannels 0 to 3 in consecutive cycles, and a carrier "
+        f"offset of {WEAK_LATE_CFO / 1e3:g} kHz on every subchannel. The channel and noise of "
+        "each subchannel are draws on which the L-STF exit and the dip of a64 alone put the "
+        "timing estimate 5 or 6 samples late, so all four SIGA2 jobs wait for samples after "
+        "their symbols.", MIN_SPACING)
+    case.noise_seeds = list(WEAK_LATE_SEEDS)
+    for subchannel, seed in enumerate(WEAK_LATE_SEEDS):
+        spec = PacketSpec(FORMAT_HE_MU, color=OWN_COLOR, ul=0, data_symbols=2,
+                          lsig_length=WEAK_LATE_LENGTH)
+        case.add(subchannel, spec, start=SENT_FIRST, level_db=WEAK_LATE_LEVEL,
+                 cfo=WEAK_LATE_CFO, channel="gain", seed=seed)
+    return case
+
+
+def case_weak_late_alone():
+    case = weak_late_case(
+        "weak_late_alone", 122,
+        f"One HE SU packet with L-SIG LENGTH {ALONE_LATE_LENGTH} on subchannel 0 alone, "
+        f"{-ALONE_LATE_LEVEL:g} dB under the nominal level (about 6 dB over the noise), at "
+        f"line rate, with a carrier offset of {ALONE_LATE_CFO / 1e3:g} kHz. Its channel and "
+        "noise are a draw on which the L-STF exit and the dip of a64 leave the half-maximum "
+        "exit to set n_ref = n - 32, 33 samples late.", LINE_SPACING)
+    case.noise_seeds = [ALONE_LATE_SEED] * 4
+    spec = PacketSpec(FORMAT_HE_SU, color=OWN_COLOR, ul=0, data_symbols=2,
+                      lsig_length=ALONE_LATE_LENGTH)
+    case.add(0, spec, start=SENT_FIRST, level_db=ALONE_LATE_LEVEL, cfo=ALONE_LATE_CFO,
+             channel="gain", seed=ALONE_LATE_SEED)
+    return case
+
+
 # ==============================================================================
 # EXTRA_SOFT reads
 # ==============================================================================
@@ -1024,7 +1097,8 @@ def reset_ring_case():
 
 CASES = ["workload", "formats", "cfo_noise", "latency", "tones", "acs", "reset_main",
          "reset_ring", "levels", "limits", "line_rate", "min_spacing", "late_alone", "late_four",
-         "lost_lsig", "weak_four", "extra_soft", "edge_exit"]
+         "lost_lsig", "weak_four", "weak_late_four", "weak_late_alone", "extra_soft",
+         "edge_exit"]
 
 BUILDERS = {"workload": case_workload, "formats": case_formats, "cfo_noise": case_cfo_noise,
             "latency": latency_case, "tones": case_tones, "acs": case_acs,
@@ -1032,6 +1106,7 @@ BUILDERS = {"workload": case_workload, "formats": case_formats, "cfo_noise": cas
             "levels": case_levels, "limits": case_limits, "line_rate": case_line_rate,
             "min_spacing": case_min_spacing, "late_alone": case_late_alone,
             "late_four": case_late_four, "lost_lsig": case_lost_lsig, "weak_four": case_weak_four,
+            "weak_late_four": case_weak_late_four, "weak_late_alone": case_weak_late_alone,
             "extra_soft": case_extra_soft, "edge_exit": case_edge_exit}
 
 
@@ -1237,14 +1312,14 @@ def write_readme(directory, summaries):
               "",
               ".. table:: Decoding by case",
               "",
-              "   ============ ====== ======== ======= ====== ====== ====== ============",
-              "   Case         Sent   Decoded  Wrong   Missed Lost   False  Difference",
-              "   ============ ====== ======== ======= ====== ====== ====== ============"]
+              "   =============== ====== ======== ======= ====== ====== ====== ============",
+              "   Case            Sent   Decoded  Wrong   Missed Lost   False  Difference",
+              "   =============== ====== ======== ======= ====== ====== ====== ============"]
     for name in CASES:
         case, receiver, s = summaries[name]
-        lines.append(f"   {name:<12s} {s['sent']:<6d} {s['decoded']:<8d} {s['wrong']:<7d} "
+        lines.append(f"   {name:<15s} {s['sent']:<6d} {s['decoded']:<8d} {s['wrong']:<7d} "
                      f"{s['missed']:<6d} {s['lost']:<6d} {s['false']:<6d} {s['acs']}")
-    lines += ["   ============ ====== ======== ======= ====== ====== ====== ============", ""]
+    lines += ["   =============== ====== ======== ======= ====== ====== ====== ============", ""]
     with open(os.path.join(directory, "README.rst"), "w") as handle:
         handle.write("\n".join(lines))
 

@@ -67,8 +67,8 @@ PEDESTAL        = 128
 # long training fields, for a plateau that is not seen
 STF_TO_LSIG     = 151
 DIP_TO_LSIG     = 97
+FALL_TO_LSIG    = 129
 EDGE_GATE       = 4
-FALLBACK_SPAN   = 64
 
 # Job kinds, in posting order
 JOB_LTF, JOB_LSIG, JOB_RLSIG, JOB_SIGA1, JOB_SIGA2 = range(5)
@@ -458,6 +458,8 @@ class Subchannel:
         self.stf_end = 0
         self.dip = 0
         self.dip_level = 0
+        self.stf_peak = 0
+        self.fall = None
         self.fallback = 0
         self.rssi = 0
         self.detect_index = 0
@@ -623,15 +625,18 @@ class Receiver:
                 sub.p16_lat = p16
                 sub.rssi = rssi_code(p16, self.rssi_offset)
                 sub.detect_index = n
+                sub.stf_peak = 0
                 self.detections.append((sub.cycles[n], sub.index))
                 self.verdict_bytes[sub.index] &= 0x80
 
         elif sub.state == STF:
             sub.run += 1
+            sub.stf_peak = max(sub.stf_peak, a64)
             if 2 * a16 <= p16:
                 sub.state, sub.run = WAIT, 0
                 sub.stf_end = n
                 sub.dip, sub.dip_level = n, a64
+                sub.fall = None
             elif sub.run == 200:
                 sub.state, sub.run = IDLE, 0
 
@@ -641,8 +646,13 @@ class Receiver:
                 sub.peak = a64
                 sub.c64_lat = tuple(sub.c64)
                 sub.fallback = min(sub.stf_end + STF_TO_LSIG, sub.dip + DIP_TO_LSIG)
-            elif a64 <= sub.dip_level:
-                sub.dip, sub.dip_level = n, a64
+                if sub.fall is not None:
+                    sub.fallback = min(sub.fallback, sub.fall + FALL_TO_LSIG)
+            else:
+                if a64 <= sub.dip_level:
+                    sub.dip, sub.dip_level = n, a64
+                if sub.fall is None and 2 * a64 < sub.stf_peak:
+                    sub.fall = n
 
         elif sub.state == LTF:
             armed = sub.flat == FLAT_RUN
@@ -661,7 +671,7 @@ class Receiver:
                     sub.c64_lat = tuple(sub.c64)
                 if 2 * a64 < sub.peak:
                     sub.state, sub.run = JOBS, 0
-                    if 0 < n - sub.fallback <= FALLBACK_SPAN:
+                    if n > sub.fallback:
                         self.timing_found(sub, n, sub.fallback)
                     else:
                         self.timing_found(sub, n, n - 32)

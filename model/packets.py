@@ -282,6 +282,23 @@ def flat_channel(rng, antennas=4):
     return [np.array([np.exp(2j * math.pi * rng.uniform())]) for _ in range(antennas)]
 
 
+def gain_channel(rng, antennas=4):
+    """Per antenna a complex gain of magnitude 0.4 to 1.5 and random phase, and for
+    about 30% of antennas a second tap of magnitude up to 0.25, 1 to 3 samples later."""
+    channels = []
+    for _ in range(antennas):
+        gain = rng.uniform(0.4, 1.5) * np.exp(2j * math.pi * rng.uniform())
+        if rng.uniform() < 0.3:
+            delay = int(rng.integers(1, 4))
+            taps = np.zeros(delay + 1, dtype=complex)
+            taps[0] = gain
+            taps[delay] = rng.uniform(0, 0.25) * np.exp(2j * math.pi * rng.uniform())
+        else:
+            taps = np.array([gain])
+        channels.append(taps)
+    return channels
+
+
 # ==============================================================================
 # Sample streams
 # ==============================================================================

@@ -65,10 +65,11 @@ module opd_detector (
   localparam logic [25:0] PEDESTAL      = 26'd128;
   localparam logic [15:0] STF_TO_LSIG   = 16'd151;
   localparam logic [15:0] DIP_TO_LSIG   = 16'd97;
+  localparam logic [15:0] FALL_TO_LSIG  = 16'd129;
   localparam logic [5:0]  STF_LEAD      = 6'(STF_TO_LSIG - WAIT_SAMPLES);
   localparam logic [5:0]  DIP_LEAD      = 6'(DIP_TO_LSIG - WAIT_SAMPLES);
+  localparam logic [5:0]  FALL_LEAD     = 6'(FALL_TO_LSIG - WAIT_SAMPLES);
   localparam logic [15:0] EDGE_GATE     = 16'd4;
-  localparam logic [15:0] FALLBACK_SPAN = 16'd64;
 
   // ---------------------------------------------------------------------------
   // Pending sample queue
@@ -499,11 +500,13 @@ module opd_detector (
   logic                 powered;
   logic                 peak_rise;
   logic                 peak_fall;
+  logic                 stf_rise;
+  logic                 stf_fall;
   logic                 edge_seen;
   logic                 edge_open;
   logic                 flat_seen;
   logic                 wait_done;
-  logic                 fallback_near;
+  logic                 fallback_before;
   logic                 jobs_done;
   logic [2:0]           due_level;
 
@@ -553,11 +556,13 @@ module opd_detector (
     powered       <= p16 >= {7'd0, min_power};
     peak_rise     <= a64 > peak;
     peak_fall     <= {a64, 1'b0} < {1'b0, peak};
+    stf_rise      <= a64 > stf_peak;
+    stf_fall      <= {a64, 1'b0} < {1'b0, stf_peak};
     edge_seen     <= 22'(change) + 22'(change_prev) > 22'(peak[26:6]);
     edge_open     <= $signed(relative) > -$signed(EDGE_GATE);
     flat_seen     <= change <= 21'(peak[26:7]);
     wait_done     <= relative >= WAIT_SAMPLES;
-    fallback_near <= (relative != 16'd0) && (relative <= FALLBACK_SPAN);
+    fallback_before <= $signed(relative) > 16'sd0;
     jobs_done     <= relative >= JOBS_SAMPLES + 16'(hold_off);
     if (relative >= 16'd315) begin
       due_level <= 3'd5;
@@ -610,6 +615,13 @@ module opd_detector (
   logic                 dip_load;
   logic                 n_ref_load;
   logic [5:0]           dip_lead;
+  logic [5:0]           fall_lead;
+  logic [5:0]           fallback_lead;
+  logic [26:0]          stf_peak;
+  logic                 stf_peak_load;
+  logic                 fall_load;
+  logic                 stf_peak_clk;
+  logic                 fall_clk;
   logic [15:0]          n_ref_step;
   logic                 peak_clk;
   logic                 stf_end_clk;
@@ -624,7 +636,11 @@ module opd_detector (
   assign fine_start   = edge_start | (eval_last & (state == LTF) & ~peak_rise & peak_fall);
   assign peak_load    = wait_end | (eval_last & (state == LTF) & peak_rise & ~edge_start);
   assign dip_load     = stf_exit | (eval_last & (state == WAIT) & ~wait_done & ~peak_rise);
-  assign n_ref_load   = wait_end | edge_start | (fine_start & ~fallback_near);
+  assign n_ref_load   = wait_end | edge_start | (fine_start & ~fallback_before);
+  assign stf_peak_load = coarse_start | (eval_last & (state == STF) & stf_rise);
+  assign fall_load    = stf_exit | (eval_last & (state == WAIT) & ~wait_done & stf_fall
+                                    & (fall_lead == STF_LEAD)
+                                    & (relative[6:0] < 7'(STF_LEAD - FALL_LEAD)));
   assign detection    = coarse_start;
 
   always_ff @(posedge sample_clk) begin
@@ -710,9 +726,10 @@ module opd_detector (
 
   // n_ref takes the fallback at the end of WAIT and holds it through LTF,
   // so relative there counts from the fallback, and a half-maximum exit
-  // near it leaves n_ref alone. An edge found at the first sample of L-SIG
+  // after it leaves n_ref alone. An edge found at the first sample of L-SIG
   // puts n_ref one sample early.
-  assign n_ref_step = (state == WAIT) ? 16'(dip_lead) : (edge_start ? -16'd1 : -16'd32);
+  assign fallback_lead = (fall_lead < dip_lead) ? fall_lead : dip_lead;
+  assign n_ref_step    = (state == WAIT) ? 16'(fallback_lead) : (edge_start ? -16'd1 : -16'd32);
 
   always_ff @(posedge n_ref_clk) begin
     n_ref <= head_index + n_ref_step;
@@ -746,6 +763,32 @@ module opd_detector (
     end else begin
       dip_lead <= STF_LEAD;
     end
+  end
+
+  // stf_peak holds the greatest a64 of the STF state. fall_lead is the
+  // mark fall + 129 less stf_end + 96, where fall is the first WAIT sample
+  // with 2*a64 < stf_peak. It starts at STF_LEAD and loads only where it
+  // comes out lower, so it loads at most once, at the first crossing.
+  opd_clock_gate u_cg_stf_peak (
+    .clk         (clk),
+    .enable      (stf_peak_load),
+    .test_enable (scan_en),
+    .gated_clk   (stf_peak_clk)
+  );
+
+  always_ff @(posedge stf_peak_clk) begin
+    stf_peak <= coarse_start ? 27'd0 : a64;
+  end
+
+  opd_clock_gate u_cg_fall (
+    .clk         (clk),
+    .enable      (fall_load),
+    .test_enable (scan_en),
+    .gated_clk   (fall_clk)
+  );
+
+  always_ff @(posedge fall_clk) begin
+    fall_lead <= (state == WAIT) ? relative[5:0] + FALL_LEAD : STF_LEAD;
   end
 
   // ---------------------------------------------------------------------------

@@ -3506,6 +3506,8 @@ module opd_tb;
         "late_four":     run_sent("late_four");
         "lost_lsig":     run_sent("lost_lsig");
         "weak_four":     run_sent("weak_four");
+        "weak_late_four": run_sent("weak_late_four");
+        "weak_late_alone": run_sent("weak_late_alone");
         "extra_soft":    run_extra_soft();
         "edge_exit":     run_edge_exit();
         default:         fail($sformatf("no test named %s", test_name));
