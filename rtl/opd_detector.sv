@@ -482,6 +482,7 @@ module opd_detector (
   logic [2:0]           state;
   logic [15:0]          stf_end;
   logic [26:0]          peak;
+  logic [26:0]          stf_peak;
   logic [24:0]          a16;
   logic [26:0]          a64;
   logic [19:0]          step_i;
@@ -617,7 +618,6 @@ module opd_detector (
   logic [5:0]           dip_lead;
   logic [5:0]           fall_lead;
   logic [5:0]           fallback_lead;
-  logic [26:0]          stf_peak;
   logic                 stf_peak_load;
   logic                 fall_load;
   logic                 stf_peak_clk;
