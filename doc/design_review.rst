@@ -128,8 +128,8 @@ Table 1 lists every finding with the test or run that covers it.
    * - S8
      - At 20 dB on a flat channel the half-maximum crossing puts n_ref 7 samples early to 11 late, so with 4 samples of early start a late estimate takes part of the next symbol into the window.
      - medium
-     - Fixed in two steps. The cross terms of L-SIG with the second long training symbol bend the falling edge by an amount that L-SIG's content sets (-10 to +19 samples on a noise-free flat channel over every LENGTH), and a late estimate gave late and wrong verdicts, so the LTF state ends where the one-sample change of c64 leaves its plateau (specification 5.2). Below about 20 dB SNR the plateau is not seen, and the crossing then only marks that L-SIG has begun. n_ref then comes from the earlier of the L-STF exit plus 151 and the least a64 of the WAIT state plus 97, and c64 starts at -128 on I to cancel the truncation offset (specification 5.1 and 5.2).
-     - Timing sweep of the reference model over every LENGTH and four formats. With the plateau edge alone: -1 to +1 on a flat channel noise-free, at 30 and 20 dB, -1 to +3 on multipath channels noise-free and at 30 dB, but -16 to +15 at 15 dB flat, -15 to +12 at 20 dB multipath, and -17 to +21, -17 to +31 and -16 to +102 for packets 16, 20 and 23 dB under nominal at the ``levels`` run's noise (RMS 100). With the fallback mark: the same at high SNR, -6 to +1 at 15 dB flat, -5 to +4 at 20 dB multipath, and -7 to +2, -8 to +3 and -11 to +6 under nominal. Bench runs ``weak_four`` (eight weak packets on four subchannels, judged as sent) and ``levels``. Still open: under full load the 800-cycle bound allows only 3 samples late at the 40-cycle beat, and 23 dB under nominal the estimate reaches +6
+     - Fixed in two steps. The cross terms of L-SIG with the second long training symbol bend the falling edge by an amount that L-SIG's content sets (-10 to +19 samples on a noise-free flat channel over every LENGTH), and a late estimate gave late and wrong verdicts, so the LTF state ends where the one-sample change of c64 leaves its plateau (specification 5.2). Below about 20 dB SNR the plateau is not seen, and the crossing then only marks that L-SIG has begun. n_ref then comes from the earliest of the L-STF exit plus 151, the least a64 of the WAIT state plus 97 and the first WAIT sample where a64 falls under half its greatest value of the STF state plus 129, a half-maximum crossing after that mark keeps it, and c64 starts at -128 on I to cancel the truncation offset (specification 5.1 and 5.2).
+     - Timing sweep of the reference model over every LENGTH and four formats, at a noise of 100 RMS for packets 16, 20 and 23 dB under nominal: -7 to 0, -8 to +2 and -11 to +3 on flat channels, -11 to +5, -11 to +10 and -14 to +7 on multipath channels; -6 to +1 at 15 dB flat, -5 to +4 at 20 dB multipath, -1 to +1 (flat) and -1 to +3 (multipath) noise-free and at 30 dB. Over 20,000 random weak-packet draws at each level (``model/late_draws.py``), estimates 4 or more samples late: 0, 9 and 132 at 20, 23 and 26 dB under nominal, 13 or more: 0, 0 and 5. Bench runs ``weak_four``, ``weak_late_four`` (581 cycles), ``weak_late_alone`` (112 cycles) and ``levels``, all judged from the symbol as sent; the detector before the third mark misses the bound on ``weak_late_four`` and gives LEGACY on ``weak_late_alone``. Still open: the 800-cycle bound allows 3 samples late under full load at the 40-cycle beat and 12 for a lone packet (specification 12.4), and the tails above pass both, so the bound is not met for every weak packet
    * - S9
      - Truncating samples to their top byte adds a -0.5 LSB offset that correlates at every lag, so quiet noise below about 250 RMS triggers a false detection about every 1000 samples at the reset MIN_POWER of 64.
      - low

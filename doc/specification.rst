@@ -147,17 +147,19 @@ the running sums of sample n have been updated. ``run`` counts samples.
    State     Action at each sample n                                   Next state
    ========= ========================================================= ==================================================
    IDLE      if 2*a16 > p16 and p16 >= MIN_POWER, run += 1,            STF when run reaches 32, latching c16_lat = c16
-             else run = 0                                              and p16_lat = p16 of this sample (RSSI, 5.4)
-   STF       run += 1                                                  WAIT when 2*a16 <= p16, with stf_end = n,
-                                                                       dip = n and dip_a64 = a64;
+             else run = 0                                              and p16_lat = p16 of this sample (RSSI, 5.4),
+                                                                       with stf_peak = 0
+   STF       run += 1; if a64 > stf_peak: stf_peak = a64               WAIT when 2*a16 <= p16, with stf_end = n,
+                                                                       dip = n, dip_a64 = a64 and no fall;
                                                                        IDLE when run reaches 200
-   WAIT      if a64 <= dip_a64: dip = n and dip_a64 = a64              LTF when n = stf_end + 96, with M = a64,
-                                                                       c64_lat = c64, flat = 0 and
-                                                                       F = min(stf_end + 151, dip + 97)
+   WAIT      if a64 <= dip_a64: dip = n and dip_a64 = a64;             LTF when n = stf_end + 96, with M = a64,
+             if there is no fall yet and 2*a64 < stf_peak: fall = n    c64_lat = c64, flat = 0 and
+                                                                       F = min(stf_end + 151, dip + 97, fall + 129),
+                                                                       the last term only where fall was set
    LTF       d = abs(D.I) + abs(D.Q), D = c64[n] - c64[n-1];           JOBS when flat was 16, d[n] + d[n-1] > M >> 6
              flat += 1 if d <= M >> 7, else flat = 0, until            and n - 1 >= F - 4, with n_ref = n - 1 (edge
              flat is 16, then flat holds; run += 1; unless             exit); JOBS when 2*a64 < M, with n_ref = F if
-             the edge exit is taken: if a64 > M: M = a64 and           0 < n - F <= 64, else n_ref = n - 32 (either
+             the edge exit is taken: if a64 > M: M = a64 and           n - F > 0, else n_ref = n - 32 (either
              c64_lat = c64                                             way, carrier offset 5.3 and LTF job posted);
                                                                        IDLE when run reaches 200
    JOBS      post the jobs of Table 3 in turn, until the last one      IDLE when n - n_ref, modulo 2^16, reaches or
@@ -189,21 +191,34 @@ The half-maximum exit serves a plateau that noise or the channel breaks up,
 which happens below about 20 dB SNR. The crossing itself is bent by the
 cross terms of L-SIG with the second long training symbol, by up to 19
 samples on a noise-free flat channel and by 30 or more at 10 dB, so it only
-marks that L-SIG has begun. The estimate then comes from F, the earlier of
-two marks that need no plateau. a64 is least where the window of c64 pairs
-the first 64 samples of the long training field with the end of the short
-one, 97 samples before L-SIG. The STF state ends about 9 samples after the
-short training field, so L-SIG starts near stf_end + 151. The two marks err
-on different packets, and the earlier one is taken because a late estimate
-costs latency and an early one only moves the window into the guard
-interval. The edge exit counts only from 3 samples before F, so that a
-noise step on the rising edge of c64 cannot end the state early. The
-reference model's sweep over every LENGTH and four formats gives -7 to +2,
--8 to +3 and -11 to +6 samples for packets 16, 20 and 23 dB under the
-nominal level at a noise of 100 RMS, -6 to +1 on a flat channel at 15 dB
-and -5 to +4 on multipath channels at 20 dB. Noise-free and at 30 dB the
-edge exit still gives -1 to +1 on a flat channel and -1 to +3 on multipath
-channels.
+marks that L-SIG has begun. The estimate then comes from F, the earliest of
+three marks that need no plateau. The STF state ends about 9 samples after
+the short training field, so L-SIG starts near stf_end + 151. a64 is least
+where the window of c64 pairs the first 64 samples of the long training
+field with the end of the short one, 97 samples before L-SIG. On its way
+down a64 passes half the level of the short training field, which stf_peak
+holds, where half the window still pairs short training samples, 129
+samples before L-SIG. The first two marks read the noisy end of the short
+training field and on weak packets often err late together; the third
+reads the middle of the falling slope. The earliest mark is taken because a
+late estimate costs latency and an early one only moves the window into the
+guard interval. A crossing after F leaves n_ref = F however late it comes;
+n - 32 is taken only where the crossing comes at or before F. The edge exit
+counts only from 3 samples before F, so that a noise step on the rising
+edge of c64 cannot end the state early.
+
+The reference model's sweep over every LENGTH and four formats at a noise
+of 100 RMS gives -7 to 0, -8 to +2 and -11 to +3 samples for packets 16,
+20 and 23 dB under the nominal level on flat channels, and -11 to +5, -11
+to +10 and -14 to +7 on multipath channels of 3 samples' spread. On a flat
+channel at 15 dB it gives -6 to +1, on multipath channels at 20 dB -5 to
++4, and noise-free and at 30 dB the edge exit still gives -1 to +1 on a
+flat channel and -1 to +3 on multipath channels. Over 20,000 random draws
+at each level, with a gain of 0.4 to 1.5 and an occasional second tap on
+each antenna and a carrier offset of up to 200 kHz, the estimate lands 4 or
+more samples late on 0, 9 and 132 packets 20, 23 and 26 dB under nominal,
+and 13 or more late on 0, 0 and 5. Section 12.4 gives what these tails
+cost in latency.
 
 5.3 Carrier offset
 ------------------
@@ -773,7 +788,15 @@ symbol when n_ref lands one sample early, which is 200 cycles at the
 cycles, against the budget of 710. The lane takes 76 steps from its first
 input to its first output and the combiner 9 cycles to its first soft bit,
 more than the 80 cycles budgeted for both, and the decoder takes 109 cycles
-for a 52-step codeword against 108. The limit of 800 holds under full load as long as n_ref lands no more than
-3 samples late at the 40-cycle beat and 4 at line rate. Packets 23 dB under
-the nominal level can still land up to 6 samples late (section 5.2), so
-four of them at the same sample could miss it.
+for a 52-step codeword against 108. The limit of 800 therefore holds under
+full load only while n_ref lands no more than 3 samples late at the 40-cycle
+beat and 4 at line rate, and for a lone packet while it lands no more than
+12 late. The ``weak_late_four`` run (four weak packets at the same sample,
+40-cycle beat) gives 581 cycles and ``weak_late_alone`` 112; on both sets of
+draws the detector before the fall mark of 5.2 missed the bound. The tails
+of 5.2 still pass these margins: 23 dB under nominal about 1 draw in 2,000
+lands 4 or more samples late, so four such packets at the same sample can
+miss the bound at the 40-cycle beat, and 26 dB under nominal about 1 draw in
+4,000 lands 13 or more late, which misses it even alone. The 2-lane
+schedule has no room for these: four SIGA2 jobs take 512 cycles of FFT
+input alone. The bound is therefore not met for every weak packet.

@@ -63,8 +63,9 @@ FLAT_RUN        = 16
 # 64 samples of 4 antennas, 1/2 each, all on the I component
 PEDESTAL        = 128
 
-# L-SIG from the L-STF exit and from the least a64 between the short and
-# long training fields, for a plateau that is not seen
+# L-SIG from the L-STF exit, from the least a64 between the short and long
+# training fields and from the first fall of a64 under half its greatest
+# value of the STF state, for a plateau that is not seen
 STF_TO_LSIG     = 151
 DIP_TO_LSIG     = 97
 FALL_TO_LSIG    = 129
