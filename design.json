@@ -39,7 +39,7 @@
     "seconds": 42,
     "plusargs": ["+test=workload,line_rate,min_spacing,late_alone,late_four,lost_lsig,weak_four",
                  "+test=formats", "+test=cfo_noise,edge_exit", "+test=latency",
-                 "+test=tones,extra_soft", "+test=verdict_clear", "+test=reset_main", "+test=reset_ring",
+                 "+test=tones,extra_soft,acs_tie", "+test=verdict_clear", "+test=reset_main", "+test=reset_ring",
                  "+test=ring", "+test=cascade,limits,clock_stop", "+test=levels,weak_late_four,weak_late_alone",
                  "+test=ring_frames,reset_edges,reset_short"]
   },

@@ -518,6 +518,134 @@ def case_acs():
     return case
 
 
+# ==============================================================================
+# Add-compare-select ties
+# ==============================================================================
+
+# Input bits from the tie bit on, oldest first, that put the encoder in
+# TIE_STATE five steps later. The pattern is placed within bits 21 to 41,
+# which every format leaves to its random fields.
+TIE_PATTERN     = [0, 0, 1, 0, 0, 1]
+TIE_STATE       = 36
+TIE_PLACES      = (21, 36)
+TIE_ROUNDS      = 2
+TIE_LEVEL       = -2.0
+TIE_GAIN        = 3.5
+
+
+def encoder_states(bits):
+    state = 0
+    states = []
+    for bit in bits:
+        state = (bit << 5) | (state >> 1)
+        states.append(state)
+    return states
+
+
+def tie_positions(bits, index):
+    """Coded bits that change when input bit index is flipped."""
+    flipped = list(bits)
+    flipped[index] ^= 1
+    coded = packets.convolutional_encode(bits)
+    other = packets.convolutional_encode(flipped)
+    return [position for position, (a, b) in enumerate(zip(coded, other)) if a != b]
+
+
+class TieSpec(PacketSpec):
+    """HE-SIG-A or U-SIG whose codeword ties with the one that has the tie bit
+    flipped. The ten coded bits in which the two differ are sent at zero
+    amplitude."""
+
+    def __init__(self, fmt, place, **options):
+        super().__init__(fmt, **options)
+        self.place = place
+        self.tie_bit = None
+        self.erased = None
+
+    def waveform(self, rng):
+        wave = super().waveform(rng)
+        sent = self.signal_bits
+
+        # The tie bit opens the field's first pass through TIE_STATE. A pass of
+        # the flipped field before it would raise that side of the tie as well,
+        # so the pattern moves on until there is none.
+        for place in range(self.place, TIE_PLACES[1] + 1):
+            bits = list(sent)
+            bits[place:place + len(TIE_PATTERN)] = TIE_PATTERN
+            self.tie_bit = encoder_states(bits).index(TIE_STATE) - len(TIE_PATTERN) + 1
+            flipped = list(bits)
+            flipped[self.tie_bit] ^= 1
+            if TIE_STATE not in encoder_states(flipped)[:self.tie_bit + len(TIE_PATTERN) - 1]:
+                break
+        else:
+            raise AssertionError("acs_tie: no place for the tie pattern")
+        bits[42:46] = packets.signal_crc(bits)
+        self.signal_bits = bits
+        self.erased = tie_positions(bits, self.tie_bit)
+
+        coded = packets.convolutional_encode(bits)
+        start = packets.PREAMBLE + 2 * packets.SYMBOL
+        for half, polarity in ((0, packets.POLARITY[2]), (1, packets.POLARITY[3])):
+            carriers = packets.interleave(coded[52 * half:52 * half + 52])
+            tones = {}
+            for position in self.erased:
+                if position // 52 == half:
+                    index = model.DEINTERLEAVE_52[position % 52]
+                    tones[packets.DATA52_TONES[index]] = 1.0 if carriers[index] else -1.0
+            symbol = packets.bpsk_symbol(carriers, packets.DATA52_TONES, polarity) \
+                - packets.ofdm(tones)
+            wave[start:start + packets.SYMBOL] = symbol * self.signal_gain
+            start += packets.SYMBOL
+        return wave
+
+
+def case_acs_tie():
+    case = Case("acs_tie", 118, (TIE_ROUNDS * PACKET_PITCH + 600) / SAMPLES_PER_US,
+                f"Two HE SU, HE MU or EHT packets on each subchannel, {-TIE_LEVEL:.0f} dB under "
+                "the nominal level, through flat channels with no carrier offset, and with "
+                f"their HE-SIG-A or U-SIG symbols sent {20 * math.log10(TIE_GAIN):.0f} dB above "
+                "the preamble. Each signal field holds the input bits 0, 0, 1, 0, 0, 1 from a "
+                f"tie bit on, so that its encoder reaches state {TIE_STATE} five steps later, "
+                "and the ten coded bits that change when the tie bit is flipped are sent at "
+                "zero amplitude. Their soft bits lie within 2 of zero and cost 3 for either "
+                "bit, while every other soft bit saturates. The field as sent and the one with "
+                "the tie bit flipped then reach the same state with equal candidates, and the "
+                f"decoder must take c0, the path through state {TIE_STATE}. The generator "
+                "checks that every field fails its CRC once the new metric of state "
+                f"{TIE_STATE} is raised by one whenever it is even.",
+                offsets=(1, 15, 28, 42))
+    for round_index in range(TIE_ROUNDS):
+        for subchannel in range(4):
+            fmt = (FORMAT_HE_SU, FORMAT_HE_MU, FORMAT_EHT)[(subchannel + round_index) % 3]
+            color = int(case.rng.choice((OWN_COLOR,) + OBSS_COLORS))
+            place = int(case.rng.integers(TIE_PLACES[0], TIE_PLACES[1] + 1))
+            spec = TieSpec(fmt, place, color=color, ul=int(case.rng.integers(0, 2)),
+                           data_symbols=1, signal_gain=TIE_GAIN)
+            case.add(subchannel, spec, level_db=TIE_LEVEL, cfo=0.0, channel="flat")
+    return case
+
+
+def check_acs_tie(case, receiver):
+    """Every field must decode as sent, and fail its CRC once the metric of
+    TIE_STATE is held odd."""
+    moved = []
+    for subchannel in range(4):
+        for packet in case.tx[subchannel]:
+            verdict = packet.verdict
+            assert verdict is not None and verdict.extra1 is not None \
+                and verdict.color == packet.spec.color, \
+                f"acs_tie: subchannel {subchannel} packet at sample {packet.n0} is not decoded"
+            regions = verdict.packet.soft_region
+            coded = receiver.gather(regions[0], 52) + receiver.gather(regions[1], 52)
+            bits, _ = model.viterbi(coded, odd_state=TIE_STATE)
+            assert model.signal_crc(bits) != bits[42:46], \
+                f"acs_tie: subchannel {subchannel} packet at sample {packet.n0} still decodes " \
+                f"with the metric of state {TIE_STATE} held odd"
+            sent = packet.spec.signal_bits
+            moved.append([index for index in range(52) if bits[index] != sent[index]])
+    print(f"acs_tie: bits moved with the metric of state {TIE_STATE} held odd {moved}")
+
+
 def case_levels():
     case = Case("levels", 109, 300,
                 f"Every other round of packets lies {-LEVELS_RANGE[1]:.0f} to "
@@ -1098,7 +1226,7 @@ def reset_ring_case():
 CASES = ["workload", "formats", "cfo_noise", "latency", "tones", "acs", "reset_main",
          "reset_ring", "levels", "limits", "line_rate", "min_spacing", "late_alone", "late_four",
          "lost_lsig", "weak_four", "weak_late_four", "weak_late_alone", "extra_soft",
-         "edge_exit"]
+         "edge_exit", "acs_tie"]
 
 BUILDERS = {"workload": case_workload, "formats": case_formats, "cfo_noise": case_cfo_noise,
             "latency": latency_case, "tones": case_tones, "acs": case_acs,
@@ -1107,7 +1235,8 @@ BUILDERS = {"workload": case_workload, "formats": case_formats, "cfo_noise": cas
             "min_spacing": case_min_spacing, "late_alone": case_late_alone,
             "late_four": case_late_four, "lost_lsig": case_lost_lsig, "weak_four": case_weak_four,
             "weak_late_four": case_weak_late_four, "weak_late_alone": case_weak_late_alone,
-            "extra_soft": case_extra_soft, "edge_exit": case_edge_exit}
+            "extra_soft": case_extra_soft, "edge_exit": case_edge_exit,
+            "acs_tie": case_acs_tie}
 
 
 def check_resent(case, receiver):
@@ -1155,6 +1284,8 @@ def generate(name, directory):
         check_extra_soft(case, receiver)
     if name == "edge_exit":
         check_edge_exit(case)
+    if name == "acs_tie":
+        check_acs_tie(case, receiver)
     write_expectations(receiver, prefix)
     if case.judge_sent:
         write_sent(case, prefix)

@@ -293,8 +293,9 @@ class AcsBoundError(AssertionError):
     pass
 
 
-def viterbi(soft):
-    """Decode 2*steps soft bits; returns (bits, largest |candidate difference|)."""
+def viterbi(soft, odd_state=None):
+    """Decode 2*steps soft bits; returns (bits, largest |candidate difference|).
+    With odd_state, that state's new metric is raised by one whenever it is even."""
     steps = len(soft) // 2
     metric = np.full(64, 16, dtype=np.int64)
     metric[0] = 0
@@ -321,6 +322,9 @@ def viterbi(soft):
             raise AcsBoundError(f"candidate difference {largest} at step {t}")
         metric = np.where(decision == 1, cand[1], cand[0])
         true_metric = np.where(decision == 1, true_cand[1], true_cand[0])
+        if odd_state is not None and metric[odd_state] % 2 == 0:
+            metric[odd_state] += 1
+            true_metric[odd_state] += 1
         survivors.append(decision)
 
     bits = [0] * steps

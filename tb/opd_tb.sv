@@ -3275,31 +3275,19 @@ module opd_tb;
   endtask
 
   // ===========================================================================
-  // Limits run
+  // Runs after a main reset
   // ===========================================================================
 
-  // The case counts its sample indices from a main reset, so a run that
-  // follows another in the same simulation starts with one
-  task automatic run_limits();
+  // The limits, edge_exit and acs_tie cases count their sample indices from a
+  // main reset, so a run that follows another in the same simulation starts
+  // with one. It also clears the ownership of casc_out that the run before
+  // left, which the deadline check would otherwise take for this case's.
+  task automatic run_after_reset(string name);
     if (brought_up) begin
       main_reset(24);
       ring_idle();
     end
-    run_case("limits", 1'b0);
-  endtask
-
-  // ===========================================================================
-  // Edge exit run
-  // ===========================================================================
-
-  // A main reset clears the ownership of casc_out that the run before left,
-  // which the deadline check would otherwise take for this case's
-  task automatic run_edge_exit();
-    if (brought_up) begin
-      main_reset(24);
-      ring_idle();
-    end
-    run_case("edge_exit", 1'b0);
+    run_case(name, 1'b0);
   endtask
 
   // ===========================================================================
@@ -3498,7 +3486,7 @@ module opd_tb;
         "reset_short":   run_reset_short();
         "reset_edges":   run_reset_edges();
         "ring_frames":   run_ring_frames();
-        "limits":        run_limits();
+        "limits":        run_after_reset("limits");
         "clock_stop":    run_clock_stop();
         "line_rate":     run_sent("line_rate");
         "min_spacing":   run_sent("min_spacing");
@@ -3509,7 +3497,8 @@ module opd_tb;
         "weak_late_four": run_sent("weak_late_four");
         "weak_late_alone": run_sent("weak_late_alone");
         "extra_soft":    run_extra_soft();
-        "edge_exit":     run_edge_exit();
+        "edge_exit":     run_after_reset("edge_exit");
+        "acs_tie":       run_after_reset("acs_tie");
         default:         fail($sformatf("no test named %s", test_name));
       endcase
       ring_idle();

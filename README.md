@@ -35,9 +35,10 @@ packets 16, 20 and 23 dB under nominal at the `levels` noise within -7 to
 largest latency of every run is 622 cycles and `levels` reads 327, so the
 latency goal left `signoff/pending`. Coverage is 99.86% of lines and 99.69%
 of branches, and 26 of 30 mutants and 17 of 20 in control logic were caught
-(bench README, section 3, lists one survivor as open). Run r23 took the
-current RTL to global routing: setup met (reg to reg +9.1 ps), hold +3.1
-ps, no overflow. It has not been routed in detail or signed off.
+(bench README, section 3). The survivor listed there as open, bit 0 of the
+new path metric of state 36 in the Viterbi decoder stuck at 1, is now killed
+by the `acs_tie` case. Run r23 took the current RTL to global routing: setup
+met (reg to reg +9.1 ps), hold +3.1 ps, no overflow. It has not been routed in detail or signed off.
 
 **Last layout, run r22** (record `runs/r22_east/record.rst`): the r21
 build of commit `449dfda` from its detailed route on, with the flow of
