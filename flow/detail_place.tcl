@@ -25,6 +25,18 @@ foreach name {u_reset_sync_main.u_stage_1 u_reset_sync_main.u_stage_2} {
     set sync_x [expr {$sync_x + [[$inst getMaster] getWidth]}]
 }
 
+# The tie cell of the first stage's set and D pins follows the stages. Left
+# where global placement put it, its one weak output crossed the die and
+# the constant net's slew broke the limit at the two stages (run r25).
+set tie_net [[$block findITerm u_reset_sync_main.u_stage_1/SETN] getNet]
+foreach iterm [$tie_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "OUTPUT" && [string match "TIE*" [[$inst getMaster] getName]]} {
+        $inst setLocation $sync_x $sync_y
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
