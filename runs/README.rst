@@ -40,6 +40,7 @@ cell area without macros.
    r21    449dfda   GDS, signoff +4.9      0.0       +6.0     0         0 / pass  16,278      ``r21_detector``
    r22    5b44c60   GDS, signoff +4.9      0.0       +2.1     0         0 / pass  16,278      ``r22_east``
    r23    cd41ace   global route +9.1      0.0       +3.1     0         n/a       n/a         ``r22_east``
+   r25    5fd0594   GDS, signoff +15.8     0.0       +3.6     0         0 / pass  17,526      ``r25_weak``
    ====== ========= ============ ========= ========= ======== ========= ========= =========== =====================
 
 Note 1: r01 placed an intermediate RTL between commits c9753da and 172404b
@@ -126,3 +127,11 @@ swaps and trims their inverters and output buffers in the cascade stage.
 Its RTL is still that of commit 449dfda. r23 is a forecast of the current
 RTL (commit cd41ace) from an empty build folder to global routing; its
 cell area was not read. Both are in the record ``r22_east``.
+
+Note 14: r25 lays out commit 5fd0594 (the third fallback mark of the
+detector) from an empty build folder; the run started at commit 813f995,
+whose netlist is byte-identical. Its timing is from the sign-off run, which
+gave SIGNOFF FAIL on three pins' slew on the reset synchronizer's tie net
+alone; all eleven project checks passed. Its area column is the sign-off
+run's cell area, not the floorplan figure of the earlier rows (record
+``r25_weak``).

@@ -10,53 +10,59 @@ record that passes west to east through every instance. The block is one hard
 macro in ASAP7 with seven SRAM macros, targeted at 1.0625 GHz (941 ps) at the
 SS corner.
 
-![Routed layout](runs/r22_east/routed.png)
+![Routed layout](runs/r25_weak/routed.png)
 
-*Final layout of run r22 (RTL of commit `449dfda`, flow of commit
-`5b44c60`) after the ECO and cascade stages (die 186.624 x 233.280 um),
-drawn from its GDS by `make routed-picture`: M3 to M7 in colour, SRAM
-macros in dark grey.*
+*Final layout of run r25 (commit `5fd0594`, built from an empty folder)
+after the ECO and cascade stages (die 186.624 x 233.280 um), drawn from
+its GDS by `make routed-picture`: M3 to M7 in colour, SRAM macros in dark
+grey.*
 
 ## Status
 
-**Release 1.1 is commit `cb03df4`**, signed off at level `opd` in run
-r20 (SIGNOFF PASS, record `runs/r20_rebuild/record.rst`). It is the last
-signed-off layout, but not of the current RTL.
+**Run r25 lays out the current RTL** (record `runs/r25_weak/record.rst`):
+commit `5fd0594` from an empty build folder, with the sign-off run
+(SIGNOFF FAIL on one check) and the project checks in a clean checkout of commit
+`4ecd2cf` on that build. 28 checks pass, among them setup
+(+15.8 ps at SS), hold (+3.6 ps at FF), routing, the kit's DRC deck, LVS,
+equivalence and the RTL proof, and all eleven project checks pass. The
+electrical check fails on three pins over the 0.32 ns slew limit (0.332 to
+0.335 ns): the main reset synchronizer's tie-high net, whose TIEHI stood
+230 um away at the south edge. Commit `b85bcfe` moves that cell beside the
+stages in the placement stage (tried on r25's global placement, not yet
+through a layout), and the six items stand in `signoff/pending`. **The
+layout is not signed off.** The figures of this section and of
+the targets table are those of r25 unless a row says otherwise.
 
-**The current RTL has no layout.** Commit `87188f9` changes the detector:
-where the plateau of c64 is not seen, n_ref comes from the earlier of the
-L-STF exit plus 151 and the least a64 of the WAIT state plus 97, and c64
-starts at -128 on I to cancel the truncation offset (Skagway-OPD design
-specification, sections 5.1 and 5.2). The reference model's sweep puts
-packets 16, 20 and 23 dB under nominal at the `levels` noise within -7 to
-+2, -8 to +3 and -11 to +6 samples (-17 to +21, -17 to +31 and -16 to
-+102 before). On the current RTL every bench run passes, including the new
-`weak_four` case (eight weak packets on four subchannels, 530 cycles), the
-largest latency of every run is 622 cycles and `levels` reads 327, so the
-latency goal left `signoff/pending`. Coverage is 99.86% of lines and 99.69%
-of branches, and 26 of 30 mutants and 17 of 20 in control logic were caught
-(bench README, section 3). The survivor listed there as open, bit 0 of the
-new path metric of state 36 in the Viterbi decoder stuck at 1, is now killed
-by the `acs_tie` case. Run r23 took the current RTL to global routing: setup
-met (reg to reg +9.1 ps), hold +3.1 ps, no overflow. It has not been routed in detail or signed off.
+**Release 1.1 is commit `cb03df4`**, signed off in run r20 (record
+`runs/r20_rebuild/record.rst`), on the RTL before the detector changes
+below. Runs r21 and r22 laid out the RTL of commit `449dfda` and were not
+signed off (records `r21_detector`, `r22_east`).
 
-**Last layout, run r22** (record `runs/r22_east/record.rst`): the r21
-build of commit `449dfda` from its detailed route on, with the flow of
-commit `5b44c60`. The ECO's hold repair keeps the `casc_out` flops' Vt,
-and the cascade stage trims their inverters and output buffers. The
-sign-off run gave **SIGNOFF OPEN** on the latency goal of that RTL alone
-(852 cycles, the `levels` verdict that the current RTL mends): 28 checks
-passed, setup +4.9 ps at SS, hold +2.1 ps at FF, routing and the kit's
-DRC deck pass, static drop 0.36% of VDD, 81.77 mW at TT. All eleven
-project checks pass; the cascade reads 178.1 ps east and 185.5 ps west
-against 200. The figures of this section and of the targets table come
-from runs r21 and r22 at commit `5b44c60`, as the table says.
+The detector has changed three times since release 1.1, each time for a
+fault that tests at the ports found (Skagway-OPD design specification,
+sections 5.1 and 5.2). The LTF state ends at the edge of L-SIG where the
+plateau of c64 is seen (`449dfda`). Where it is not seen, n_ref comes from
+the earliest of three marks: the L-STF exit plus 151, the least a64 of the
+WAIT state plus 97 (`87188f9`), and the first WAIT sample where a64 falls
+under half its greatest value of the STF state plus 129 (`813f995`). A
+half-maximum crossing after that mark keeps it. EXTRA_SOFT is written once
+per job (`449dfda`). Every bench run passes, the largest latency of every
+run is 622 cycles (`levels` 221, the new `weak_late_four` 581, judged from
+the symbol as sent), coverage is 99.86% of lines and 99.69% of branches,
+and 27 of 30 mutants and 17 of 20 in control logic are caught.
 
-**Open:** a layout and sign-off of the current RTL (a rebuild from an
-empty build folder, about 4.5 h). Under full load the 800-cycle bound
-allows an estimate only 3 samples late at the 40-cycle beat, and 23 dB
-under nominal the estimate can still land 6 samples late (review finding
-S8).
+**Open: the 800-cycle bound for weak packets.** With 2 lanes four SIGA2
+jobs posted together take 512 cycles of FFT input, so the bound holds under
+full load only while n_ref lands no more than 3 samples late at the
+40-cycle beat (4 at line rate), and for a lone packet no more than 12 late
+(design specification, section 12.4). Where the plateau is not seen the
+estimate has a tail past both. Over 20,000 random draws at each level
+(`model/late_draws.py`), 9 estimates 23 dB under nominal and 132 at 26 dB
+land 4 or more samples late, and 5 at 26 dB land 13 or more late (154, 973
+and 22 before commit `813f995`). Four such packets at the same sample can
+therefore still miss the bound, and at 26 dB a lone packet can. No timing
+estimate can bound its error at 5 to 10 dB SNR, so the bound is not met for
+every weak packet that the block detects (review finding S8).
 
 **Open: the trunk's rule widths do not reach the final layout.** The
 router writes every rule net that keeps its wires in the ECO route back
@@ -73,7 +79,7 @@ the layout match the plan; it is not built.
 
 **Known weakness of the ECO route's mirror step:** a cell mirrored for
 one repeated marker could be chosen again for a second marker in the same
-round and so be mirrored back. It did not arise in r21, and the step does
+round and so be mirrored back. It did not arise in r21 or r25, and the step does
 not yet exclude it.
 
 One weakness of the flow is known and not fixed: each stage reads its SDC
@@ -89,23 +95,18 @@ Open in the design, with no locked limit broken: the design
 review's findings S9 (a -0.5 LSB truncation offset that lets quiet noise
 below about 250 RMS trigger false detections at the reset `MIN_POWER`) and
 S10 (below 6 dB the LTF search can lock onto the short training field),
-each with its planned fix in the Skagway-OPD plan review. The timing
-estimate of the current RTL still strays where noise or the channel hides
-the plateau of c64: at 20 dB on multipath channels 0.5 to 0.7% of the
-LENGTH values, and at 15 dB on a flat channel about 4%, land outside -2 to
-+3 samples (-16 to +15 at worst, reference model), and there a late
-estimate can break the 800-cycle bound under full load (finding S8). The
-latency from the SIGA2 window's last sample is about 820 cycles against
-the 710 budgeted in Table 6 of the Skagway-OPD design specification
-(section 12.4 gives the cause); the bound from the symbol as sent holds
-because the window ends 5 samples before the symbol.
+each with its planned fix in the Skagway-OPD plan review. The latency
+from the SIGA2 window's last sample is about 820 cycles against the 710
+budgeted in Table 6 of the Skagway-OPD design specification (section 12.4
+gives the cause). The bound from the symbol as sent holds while the window
+ends early enough, which the open item on weak packets above quantifies.
 
-A whole rebuild took, in r21, 42 min to global routing, 68 min of
-detailed routing, 18 min of ECO repair and 79 min of its route and timing
-(four rounds), 13 min of the cascade stage and 24 min of views; the
-sign-off run took 97 min at `-j 8` (92 of them its routing check), with
-the project checks beside it. In r20 the same steps took 39, 46, 15, 41,
-10 and 18 min, and the sign-off run 65.
+A whole rebuild took, in r25, 41 min to global routing, 58 min of
+detailed routing (peak 42.4 GB at 12 threads), 19 min of ECO repair and
+12 min of its route and timing (one round), 13 min of the cascade stage and
+44 min of views, 3 h 9 min in all; the sign-off run took 91 min
+at `-j 8`, with the project checks beside it. In r21 the same steps took
+42, 68, 18, 79, 13 and 24 min, and the sign-off run 97.
 
 Changes since r04, each judged at placement or global routing:
 
@@ -130,69 +131,72 @@ Changes since r04, each judged at placement or global routing:
 - The hand-off views carry late and early libraries, per-mode SDC and pin
   checks, and agree with flat timing within 1 ps (r10: 0.72 ps routed).
 
-RTL freeze: the RTL was frozen at commit `18c9fdc`, and commit `449dfda`
-changes it for the two faults above. The outline of **186.624
+RTL freeze: the RTL was frozen at commit `18c9fdc`. Commits `449dfda`
+(timing at the edge of L-SIG, EXTRA_SOFT written once per job), `87188f9`
+(the fallback marks where the plateau of c64 is not seen) and `813f995`
+(the third fallback mark) change the detector and the combiner for the
+timing and read faults that tests at the ports found. The outline of **186.624
 x 233.280 um (43,535.6 um2, core 43,309.2 um2)** was set from its first
 synthesis (111,295 cells, 53% utilization with every flop at its scan-flop
 size, height 1.25 times the width) and is fixed in `flow/settings.mk`
 (`DIE_OUTLINE_UM`) and the locked limits. Release 1.1's RTL synthesizes to
-113,059 cells (run r16), the current RTL to 118,938 with 15,679 flops (run r21,
-58.05% utilization at global routing). An RTL change needs a reason from a report, a review
+113,059 cells (run r16), the current RTL to 118,537 with 15,827 registers
+(sign-off count of run r25, 57.88% utilization). An RTL change needs a reason from a report, a review
 finding or a failing test.
 
 The targets are given in the following table with the measured results.
-Unless a row says otherwise, they are those of run r21 (the current RTL):
-the sign-off run with `--record` in a clean checkout of commit `acc0712`
-on the build of commit `449dfda` with the ECO route of `acc0712`, and the
-project checks of that build (record `runs/r21_detector/record.rst`,
-section 4). Release 1.1's figures (run r20, RTL before `449dfda`) are in
-its record `runs/r20_rebuild/record.rst`; r13 (commit `8ed752a`) and r10
-(commit `662c8c6`) are earlier layouts, and r04 an older netlist (commit
-`8f8d427`). The run records give the commit of each figure.
+Unless a row says otherwise, they are those of run r25 (the current RTL):
+the build of commit `5fd0594` from an empty folder, the sign-off run with
+`--record` in a clean checkout of commit `4ecd2cf` on it, and the project
+checks of that build (record `runs/r25_weak/record.rst`). Release 1.1's
+figures (run r20) are in its record `runs/r20_rebuild/record.rst`, and
+runs r21 and r22 (RTL of commit `449dfda`) in theirs. The run records give
+the commit of each figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench runs (RTL) | all pass | 12 of 12 runs pass (17 cases) | sign-off run r21, CI |
-| Verdict latency, workload simulation | at most 800 cycles | 622 cycles (533 at line rate) | bench runs `workload` to `lost_lsig`, r21 |
-| Verdict latency, every run | at most 800 cycles | 622 cycles on the current RTL (`levels` 327); 852 on the RTL of r21 and r22 | bench of the current RTL; sign-off runs r21, r22 |
+| Bench runs (RTL) | all pass | 12 of 12 runs pass (20 cases) | sign-off run r25, CI |
+| Verdict latency, workload simulation | at most 800 cycles | 622 cycles (533 at line rate) | bench runs `workload` to `weak_four`, r25 |
+| Verdict latency, every run | at most 800 cycles | 622 cycles (`levels` 221, `weak_late_four` 581) | sign-off run r25 |
+| Verdict latency, weak packets (reference model) | at most 800 cycles | not met for every draw: 4 or more samples late on 9 of 20,000 draws 23 dB under nominal, 13 or more on 5 of 20,000 at 26 dB (status section) | `model/late_draws.py` |
 | Cascade in to out | at most 3 cycles | 2 cycles | bench run `workload` |
 | Sample rate at line rate | at least 80 Msps | 80.02 Msps | bench run `workload` |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control (survivors argued equivalent in `tb/README.rst`) | sign-off run r21 |
-| Coverage of the RTL | 90% of lines and branches | 99.86% lines, 99.68% branches (2 lines unreachable) | sign-off run r21 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 control (survivors argued equivalent in `tb/README.rst`) | sign-off run r25 |
+| Coverage of the RTL | 90% of lines and branches | 99.86% lines, 99.69% branches (2 lines unreachable) | sign-off run r25 |
 | Path-metric bound | at most 63 | 60 | `make bound` |
-| Outputs known after reset (Icarus, four-state) | none unknown | none unknown | project check r21 |
-| Scan shift through every chain | all eight chains | 8 of 8 on the final netlist | project check r21 |
-| SLVT share | at most 25% of cells | 3.25% | project check r21 |
-| East pins at their west partners | all 137 pairs | 137 of 137 | project check r21 |
-| Synthesized cells | 111,295 planned, at most 150,000 | 118,842 (sign-off count) | sign-off run r21 |
-| Die area | at most 43,536 um2 | 43,535.6 um2 | sign-off run r21 |
-| Registers against the RTL | every register equal | rtl check passes on the final netlist: 47,972 of 48,008 compare points proved, 36 rest on 20,000 random cycles (not a full proof), compared with `scan_en` = 0 | sign-off run r21 |
-| Clock insertion at SS | at most 350 ps | 332.2 ps at the flops, 330.0 ps at an SRAM clock pin | project check r21 |
-| Clock skew at SS | at most 80 ps among the flops | 67.8 ps (project check), 63.9 ps (sign-off figure) | r21 |
-| Port registers about the mean | within 47 ps | 31.4 ps (project check), 30.2 ps (sign-off `clocks`) | r21 |
-| Global route overflow | none | 0 | r21 |
-| Setup at SS | met | +4.9 ps (-39.5 ps in the ECO stage's timing before its repair) | sign-off run r21 |
-| Hold at TT and FF | met (8 ps uncertainty) | TT +12.1 ps, FF +6.0 ps in r21; FF +2.1 ps in r22 | sign-off runs r21, r22 |
-| Slew and capacitance | within the limits | no pin over (electrical, 13 of 13) | sign-off run r21 |
-| Routing rules, shorts, opens | none | none | sign-off run r21 |
-| DRC (kit deck) | no class beyond a stock block's | pass on 92 of the die's 456 windows; 103,136 markers in 20 rules that stock blocks break too are not judged | sign-off run r21 |
-| Static IR drop in the block | 0.5% | 0.36% VDD, 0.39% VSS, at the color table SRAM | sign-off run r21 |
-| LVS, equivalence, crossings, gate simulation, electrical, faults | pass | all pass; faults 8 of 8 | sign-off run r21 |
-| Workload power | reported | 81.77 mW at TT | sign-off run r21 |
-| Liberty against flat timing | 10 ps, early and late | within 0.75 ps at SS, TT and FF | project check r21 |
-| SDC of the views against the flow's | same slack | within 0.002 ps on every endpoint | project check r21 |
-| Cascade sides against 200 ps at SS | 200 ps each | west 185.5 ps, east 178.1 ps (r21: east 241.9) | project check r22 |
-| Two-instance timing | met, model within 10 ps of flat | every slack met, model within 2.3 ps; input side 175.8 ps abutted and 188.4 ps at 1.2 mm, output side 162.1 and 162.9 ps (r21: 217.0 and 218.8) | project check r22 |
-| Detailed routing | no violation | 1 marker after iteration 10 (68 min, peak 43.2 GB at 12 threads), routed again by the ECO; the ECO's route in four rounds, no new check_drc marker at the end; the cascade stage routes nothing | r21 |
+| Outputs known after reset (Icarus, four-state) | none unknown | none unknown | project check r25 |
+| Scan shift through every chain | all eight chains | 8 of 8 on the final netlist | project check r25 |
+| SLVT share | at most 25% of cells | 2.87% | project check r25 |
+| East pins at their west partners | all 137 pairs | 137 of 137 | project check r25 |
+| Synthesized cells | 111,295 planned, at most 150,000 | 118,537 (sign-off count; 110,235 without buffers and ties) | sign-off run r25 |
+| Die area | at most 43,536 um2 | 43,535.6 um2 | sign-off run r25 |
+| Registers against the RTL | every register equal | rtl check passes on the final netlist: 15,824 of 15,860 registers' next states proved, the rest on 64 random runs of 20,000 cycles (not a full proof) | sign-off run r25 |
+| Clock insertion at SS | at most 350 ps | 322.9 ps at the flops, 331.7 ps at an SRAM clock pin | project check r25 |
+| Clock skew at SS | at most 80 ps among the flops | 67.7 ps (project check), 63.4 ps (sign-off figure) | r25 |
+| Port registers about the mean | within 47 ps | 21.4 ps (project check), 19.0 ps (sign-off `clocks`) | r25 |
+| Global route overflow | none | 0 | r25 |
+| Setup at SS | met | +15.8 ps (+18.7 ps in the ECO stage's timing before its repair) | sign-off run r25 |
+| Hold at TT and FF | met (8 ps uncertainty) | TT +11.0 ps, FF +3.6 ps | sign-off run r25 |
+| Slew and capacitance | within the limits | **3 pins over the slew limit** (0.335 ns against 0.32, the reset synchronizer's tie net; 7 of 13 items) | sign-off run r25 |
+| Routing rules, shorts, opens | none | none | sign-off run r25 |
+| DRC (kit deck) | no class beyond a stock block's | pass; 102,883 markers in rules that stock blocks break too are not judged | sign-off run r25 |
+| Static IR drop in the block | 0.5% | 0.36% VDD, 0.41% VSS | sign-off run r25 |
+| LVS, equivalence, crossings, gate simulation, faults | pass | all pass; faults 8 of 8 | sign-off run r25 |
+| Workload power | reported | 81.51 mW at TT | sign-off run r25 |
+| Liberty against flat timing | 10 ps, early and late | within 0.78 ps at SS, TT and FF | project check r25 |
+| SDC of the views against the flow's | same slack | within 0.001 ps on every endpoint | project check r25 |
+| Cascade sides against 200 ps at SS | 200 ps each | west 185.8 ps, east 177.5 ps | project check r25 |
+| Two-instance timing | met, model within 10 ps of flat | every slack met, model within 2.2 ps; input side 175.3 ps abutted and 190.2 ps at 1.2 mm, output side 160.2 and 161.8 ps | project check r25 |
+| Detailed routing | no violation | 0 after the detailed route (58 min, peak 42.4 GB at 12 threads); the ECO's route in one round | r25 |
 
 Coverage gaps that remain are listed with their reasons in `tb/README.rst`,
 with the mutants that no test at the ports can tell apart.
 
 Every open item and its reason is in this section, in `signoff/pending`
-(empty at release 1.1, one goal row now) and in the run records under
-`runs/`. The two failing project checks are not in `signoff/pending`,
-which holds sign-off items only; `make signoff` and `make project-checks`
-end with status 1 on them. The checks that CI runs all pass.
+(empty) and in the run records under `runs/`. The weak-packet latency of
+the status section is not measured by any check that the bench or the
+sign-off command runs, because the bench's cases keep to draws whose
+estimate lands within the margins. The checks that CI runs all pass.
 
 ## Building and testing
 
@@ -209,8 +213,8 @@ It runs the path-metric bound, the four-state reset check and `signoff run
 signoff/opd.toml --only lock,design,bench,mutants,coverage` (8 cores) side by
 side with the flow through global placement and its checks (6 threads), and
 then `signoff run --early` on the placed database and the floorplan rule
-script side by side. It took 15.3 minutes (4 passed) on a clean clone of
-commit `85752c6` with an empty HOME, against an aim of 20, most of it the
+script side by side. It took 17.1 minutes (4 passed) on a clean clone of
+commit `4ecd2cf` with an empty HOME, against an aim of 20, most of it the
 synthesis and the mutants. The goal on the largest latency of every run is
 not among the checks that CI runs.
 
